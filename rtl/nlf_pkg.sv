@@ -1,0 +1,60 @@
+// Sizes, field layouts and shared types of the filter.
+package nlf_pkg;
+
+  // SIZING
+  localparam int MAC_COLUMNS = 8;                      // 4 or 8 in this memory plan
+  localparam int WEIGHT_BITS = 64 * MAC_COLUMNS;
+  localparam int BLOCK_PERIOD = 704000 / MAC_COLUMNS;  // cycles between block starts
+
+  // SAMPLES AND BEATS
+  localparam int SAMPLE_BITS = 10;
+  localparam int WEST_BITS = 96;
+  localparam int EAST_BITS = 48;
+  localparam int BLOCK_BEATS = 1024;
+
+  // WEST SIDEBAND
+  localparam int WEST_QP_LSB = 80;
+  localparam int WEST_SLICE_LSB = 86;
+  localparam int WEST_SOB = 88;
+  localparam int WEST_ROW_FIRST = 89;
+  localparam int WEST_ROW_LAST = 90;
+  localparam int WEST_CTU_FIRST = 91;
+  localparam int WEST_ROWS_LSB = 92;
+
+  // EAST FIELDS
+  localparam int EAST_CANDIDATE_LSB = 40;
+  localparam int EAST_SOB = 44;
+  localparam int EAST_EOB = 45;
+  localparam int EAST_FORCED = 46;
+
+  // ENGINE INTERFACE
+  localparam int TOKEN_BITS = 32;
+  localparam int QW_ADDR_BITS = 9;
+  localparam int DIST_BITS = 30;
+  localparam int CANDIDATES = 9;
+
+  // SCAN
+  localparam int ENGINE_CHAINS = 8;
+  localparam int TOP_CLK_CHAINS = 6;
+  localparam int TOP_RING_CHAINS = 2;
+  localparam int SCAN_CHAINS = 4 * ENGINE_CHAINS + TOP_CLK_CHAINS + TOP_RING_CHAINS;
+
+  // WEIGHT SET
+  localparam int WEIGHT_WORDS = 64;
+  localparam int USED_WEIGHT_WORDS = 39;
+  localparam int WORD_BIAS = 36;
+  localparam int WORD_REQUANT = 37;
+  localparam int WORD_SCALES = 38;
+
+  // BLOCK TAG
+  typedef struct packed {
+    logic       params_valid;
+    logic       lcopy;          // lambda and rate copy
+    logic       pair;           // weight pair
+    logic       in_buffer;      // input buffer of every engine
+    logic [2:0] rows;           // picture rows in units of 8, 0 meaning 64
+    logic [1:0] slice;
+    logic [5:0] qp;
+  } block_tag_t;
+
+endpackage

@@ -1,0 +1,24 @@
+// Two-port 128 x 64 register file with both ports on one clock.
+module nlf_rf_128x64 (
+  input  logic        clk,
+  input  logic        write,
+  input  logic [6:0]  waddr,
+  input  logic [63:0] wdata,
+  input  logic        read,
+  input  logic [6:0]  raddr,
+  output logic [63:0] rdata     // valid the cycle after a read
+);
+
+  fakeregfile_128x64 u_macro (
+    .wclk      (clk),
+    .wen_in    (write),
+    .waddr_in  (waddr),
+    .wdata_in  (wdata),
+    .wmask_in  ({64{1'b1}}),
+    .rclk      (clk),
+    .ren_in    (read),
+    .raddr_in  (raddr),
+    .rdata_out (rdata)
+  );
+
+endmodule

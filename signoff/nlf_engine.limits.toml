@@ -1,0 +1,27 @@
+kind = "block"
+kit = "asap7"
+cells = 124000                      # twice the specification's estimate of 62,000 cells at eight MAC columns
+
+[limits]
+ir_drop_pct = 0.5                   # the engine's share of the 3% static drop on each rail
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+# CORE CLOCK
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.7407
+uncertainty_ns = [0.010, 0.022]
+
+# SCAN SHIFT
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.022]
+
+[power]
+macro_mw.fakeram_256x64 = 1.5
