@@ -326,3 +326,121 @@ left-halo store   ``fakeregfile_128x64``  1      68 rows of four samples, both p
 
 The kit's SRAM views are typical only, so timing through them carries a 10%
 derate and every figure that rests on them is an estimate.
+
+Clocks and resets
+-----------------
+
+========== =========== =========== ==========================================
+clock      func        shift       source
+========== =========== =========== ==========================================
+``clk``    740.7 ps    10 ns       south edge, centre of the south channel
+``ring_clk``  10 ns    10 ns       north edge, asynchronous to ``clk``
+========== =========== =========== ==========================================
+
+Uncertainty is 22 ps for setup and 10 ps for hold, with 5% OCV on cells and nets
+and 10% on the SRAMs, whose views are typical only. Timing is signed off at SS
+(0.63 V, 100 C) for setup and hold and at FF for hold. TT gives power and IR drop.
+
+- ``clk`` runs north from the south channel unbuffered, and is buffered and
+  branched in the spine. Each engine's clock pin sits at the inner end of its
+  spine-facing edge, near the branch point.
+- Insertion is budgeted at 150 ps to an engine pin and 300 ps inside an engine,
+  with the top's sinks balanced to the engines' sinks, against a limit of 650 ps.
+  Skew is built to 40 ps inside an engine (limit 60) and 90 ps over both levels
+  (limit 120).
+- SRAM clock pins hang on the register tree and are balanced with the flops.
+- Each of the four station copies drives one engine, and its clock branch is
+  tuned to that engine's input registers.
+- The engines take their synchronous reset from a registered pipeline of equal
+  depth to all four.
+
+Every crossing between ``clk`` and ``ring_clk`` is a two-stage synchronizer on a
+level, or data held stable by its sender and taken by the receiver under a
+synchronized request. They are listed, with each reset case, in the crossing
+notes (Izoard-NLF clock-domain crossings).
+
+Scan and clock gating
+---------------------
+
+Full scan in ``shift`` mode, with ``scan_en`` and ``scan_mode`` at 1. Each chain
+stays in one clock domain, so no lockup latch is needed. Each engine has 8 chains,
+and the top has 6 chains on ``clk`` and 2 on ``ring_clk``, each at most 2,000
+flops. Only the reset synchronizers are non-scan, because the kit's scan flops have
+no asynchronous reset. Coarse clock gates stop the MAC columns, SSE and the
+distributor between blocks.
+
+Floorplan
+---------
+
+The die is a rectangle of about 1.6:1 with its long axis west to east, about
+527 x 328 um at the start, and the engine about 205 x 134 um at 62% utilization.
+The first synthesis corrects both, and the outline is then frozen.
+
+- West strip (x 5 to 85): the three line-store macros upright with their pins to
+  the east, the left-halo store, the input distributor, and the ring node at the
+  north end under the ring pins.
+- Spine (y 139 to 189), from the west strip to the east strip: the four weight
+  macros upright in its west part, in mirrored pairs whose pins face shared
+  channels, the station copies at the centre under the engines' weight pins, then
+  the sequencer, QP conditioning, decision and merger, with the pipeline registers
+  of the engine ports.
+- Engines: ``u_engine0`` north-west in R0, ``u_engine1`` north-east in MY,
+  ``u_engine2`` south-west in MX and ``u_engine3`` south-east in R180, so every
+  engine faces the spine with the same edge and has its inner end at the
+  channels.
+- Plain channels of 12 um between the west and east engines, north and south of
+  the spine (x 290 to 302), with placement blocked. The south channel carries the
+  clock trunk, the resets and scan.
+- East strip (x 507 to 522): the east port registers.
+- Inside an engine the ten macros stand upright along the edge away from the
+  spine, in mirrored pairs whose pins face shared channels, with room there for
+  hold buffers. The MAC columns sit in the middle, the port registers along the
+  spine edge, and the weight pins in the 60 um nearest the inner end.
+- Pins: west input on the west edge, east output on the east edge, ring on the
+  north edge, clock, resets and scan on the south edge.
+- Layers: engines route and strap on M1 to M6 with supply pins on M6. The top
+  routes signals up to M7, straps on M8 and M9, and runs M7 straps at a regular
+  pitch over every engine to reach its M6 pins.
+
+Power
+-----
+
+The 3% static drop is shared as 0.5% inside an engine and 2.5% at the top, each per
+rail, because the engines draw about 2.3 W/mm2 against about 0.7 W/mm2 elsewhere.
+The top is fed at pad-sized bump sites on M9, at most 45 um apart on each rail.
+Each macro carries a fixed power: 1.5 mW a 256 x 64, 3 mW a 64 x 256, 2 mW a
+2048 x 39 and 1 mW the 128 x 64. We expect about 0.3 W in all.
+
+Budgets
+-------
+
+==============================  ==================================  =========  =========================
+item                            plan                                limit      measured by
+==============================  ==================================  =========  =========================
+weight read to MAC operand      4 cycles                            5 cycles   netlist script
+engine ports                    top 60%, engine 40% of the period,             engine SDC, flat timing
+                                20 ps minimum each side
+top ports                       west 330 ps, east 300 ps, ring      same       locked limits
+                                5 ns, from the mean clock arrival
+hold buffers                    under 5% of cell area               7%         script
+SLVT                            under 25% of cells                  32%        script
+cells                           engine 62,000, top 30,000           limits     synthesis
+utilization, channels           62%, 12 um                          same       floorplan script
+clock insertion, skew           450 ps, 40 and 90 ps                650, 60,   clock arrival table
+                                                                    120 ps
+IR drop per rail                engine 0.5%, top 2.5%               3%         sign-off at each level
+==============================  ==================================  =========  =========================
+
+Sizes
+~~~~~
+
+- The engine's first estimate is 62,000 cells, of which 12,800 are scan flops at
+  0.36 um2 (4,670 um2) and 49,200 other cells at 0.095 um2 (4,670 um2), plus 8%
+  growth through the flow and ten macros of 16.72 x 42 um (7,020 um2). At 62%
+  that is 27,500 um2, 205 x 134 um.
+- The die holds four engines, two 12 um channels, the west and east strips and
+  the 50 um spine: 2 x 205 + 12 + 80 + 15 + margins = 527 um wide and
+  2 x 134 + 50 + margins = 328 um high.
+- The weight path at 1.35 GHz: a 64 x 256 read at SS is about 200 ps with its
+  derate, and the spine wire from the west part to the centre about 150 ps, so the
+  SRAM-to-station stage meets the period with about 480 ps used.
