@@ -57,4 +57,48 @@ package nlf_pkg;
     logic [5:0] qp;
   } block_tag_t;
 
+  // SCHEDULE TOKEN
+  localparam int MAC_PASSES = 8 / MAC_COLUMNS;         // passes a pixel
+  localparam int TOKEN_LEAD = 2;                       // cycles a token runs ahead of its weights
+  localparam int FO_LATENCY = 6;                       // fo_req_valid to fo_valid at the pins
+
+  localparam logic [2:0] OP_IDLE = 3'd0;
+  localparam logic [2:0] OP_PARAM = 3'd1;
+  localparam logic [2:0] OP_FILL = 3'd2;
+  localparam logic [2:0] OP_MAC = 3'd3;
+  localparam logic [2:0] OP_DIST = 3'd4;
+
+  // parameter beats, in token field layer
+  localparam logic [1:0] BEAT_BIAS = 2'd0;             // weight word 36
+  localparam logic [1:0] BEAT_REQUANT = 2'd1;          // weight word 37
+  localparam logic [1:0] BEAT_SCALES = 2'd2;           // weight word 38
+  localparam logic [1:0] BEAT_QP = 2'd3;               // plane and offsets from QP conditioning
+
+  // QP beat: plane in 7:0, offset[l] sign-extended in 16 l + 15 : 16 l
+  localparam int QP_OFFSET_BITS = 16;
+
+  typedef struct packed {
+    logic [5:0] spare;        // 0
+    logic       pass;         // channel half at 4 columns, word half of a parameter beat
+    logic [5:0] row;          // output row (mac), input row (fill)
+    logic [1:0] slot;         // line buffer slot of the row
+    logic [5:0] column;       // output column (mac), input column (fill)
+    logic [3:0] tap;          // 3 dy + dx (mac), candidate (dist)
+    logic [1:0] layer;        // layer - 1 (mac), beat (param)
+    logic       res_buffer;
+    logic       in_buffer;
+    logic [2:0] op;
+  } token_t;
+
+  // pixel in flight through requantization, heads and SSE
+  typedef struct packed {
+    logic [1:0] layer;
+    logic       pass;
+    logic [5:0] row;
+    logic [1:0] slot;
+    logic [5:0] column;
+    logic       res_buffer;
+    logic       in_buffer;
+  } pixel_meta_t;
+
 endpackage
