@@ -1,0 +1,196 @@
+Izoard-NLF verification
+=======================
+
+The top-level testbench ``tb/nlf_tb.sv`` drives ``nlf_top`` through its ports
+alone, as a host and its neighbours on the west and east streams would. It was
+written from the specification and the interface note, not from the RTL. The
+expected east stream of every run comes from the reference model, so the bench
+holds no filter arithmetic of its own. It compares every east beat bit for bit,
+checks every ring answer, and asserts the west contract and the block pipeline's
+timing rules on every block.
+
+Each run is one case, chosen with ``+test=NAME``. The bench reads
+``tests/cases/NAME/`` (``west.hex``, ``east.hex`` and ``program.txt``, written by
+``model/make_cases.py``) and runs the program line by line. ``tb/bench.f`` lists
+the RTL, the macro models in ``tb/models`` and the bench in compile order.
+
+Structure
+---------
+
+- Clocks. ``clk`` takes its period from ``+period_ns`` (0.7407 ns if it is
+  missing), rounded to the picosecond. ``ring_clk`` runs at 10 ns and starts at
+  3.183 ns, so its edges drift against ``clk`` through every phase.
+- Program interpreter. The whole program is read and checked before the first
+  command runs, so a bad line fails at once. The commands then run in order.
+- West driver. It sends a block as 1024 beats on consecutive cycles. Inputs
+  change on the falling edge of their clock, and outputs are sampled on the
+  rising edge.
+- East checker. Blocks expected east wait in a queue in sending order. Every
+  beat is compared with ``east.hex``, ``sob`` and ``eob`` must mark beats 0 and
+  1023, and a block must arrive as 1024 consecutive beats. A beat with no block
+  expected is an error.
+- Ring driver and answer checker. Flits go out with ``hops`` 0. Each flit must
+  come back on ``ring_out`` exactly one ring cycle later, with ``answer`` set and
+  the rest unchanged (a read's data is checked by the command). Any flit on
+  ``ring_out`` that no request explains is an error.
+- Assertions on the west contract and the pipeline, listed below.
+- A watchdog. Each command has a cycle budget, and a run that overruns it fails
+  and stops.
+- At the end of every run the bench drains any blocks still expected, idles
+  for 2048 cycles to catch stray beats, and sends four pass-through flits
+  (``hops`` 1 and 63, and two with ``answer`` set) that must come out with one
+  hop less or unchanged.
+
+The last line of a run is ``BENCH PASS`` or ``BENCH FAIL``. After the first error
+the bench runs on for one block length, so the summary line of a block in
+progress still shows how many of its beats differed, and then stops.
+
+Program commands
+----------------
+
+Numbers are decimal, and ring addresses and data hexadecimal. The timing of each
+command is part of the contract with the model, because the model decides from
+it which ring writes are refused and which blocks are dropped.
+
+=============================  ===================================================
+command                        bench behaviour
+=============================  ===================================================
+``ring W ADDR DATA``           Sends a write and waits for its answer.
+``ring R ADDR VALUE MASK``     Sends a read, waits for the answer and fails unless
+                               its data ANDed with MASK equals VALUE.
+``ringq W ADDR DATA``          Returns once the node has sampled the flit, without
+                               waiting for the answer. Consecutive ``ringq`` lines
+                               therefore use consecutive ring cycles.
+``ringwait``                   Waits until every flit sent has been answered or
+                               found dropped.
+``block N EAST``               Sends block N of ``west.hex``. Its first beat is T
+                               cycles after the previous block's first beat, or
+                               in the next cycle if that time has passed. The
+                               command returns after the last beat. EAST is the
+                               block's index in ``east.hex``, or ``-`` if the
+                               design must drop it.
+``block N EAST gap G``         As above, G cycles after the previous start.
+``block N EAST now``           The first beat is sampled at the next rising edge
+                               of ``clk``.
+``wait N``                     N idle ``clk`` cycles.
+``drain``                      Waits until every expected block has come out, and
+                               fails after 4 T.
+``reset core N``               ``rst_n`` falls 0.3 of a period after a ``clk``
+                               rise and rises N periods later at the same phase.
+``reset ring N``               ``ring_rst_n`` falls 2.5 ns after a ``ring_clk``
+                               rise and rises N ring cycles later at the same
+                               phase.
+``reset both N``               Both fall together, as for ``reset core``. Each
+                               rises at its own phase once N ns have passed.
+=============================  ===================================================
+
+When a core reset is first seen, the bench stops expecting every block that has
+not fully come out and drops any part of a block already received. Resets
+shorter than 100 ns (core) or 40 ns (ring) fail the run.
+
+A flit sampled while ``ring_rst_n`` is low or at the first ring edge after it
+rises must be dropped. At the second to fourth edges the node may take or drop
+it. A write there is accepted either way, but a read whose answer is dropped
+fails, because its value cannot be checked. Programs therefore wait at least
+five ring cycles after a ring reset, except for a deliberate access in the
+first cycle.
+
+Assertions
+----------
+
+==================================  =========================================================
+check                               rule
+==================================  =========================================================
+east data                           every beat equals ``east.hex``, with no X or Z bits
+east framing                        ``sob`` on beat 0 only, ``eob`` on beat 1023 only,
+                                    1024 consecutive beats
+east during core reset              ``east_valid`` low from the second ``clk`` edge after
+                                    ``rst_n`` falls until it rises
+no X after reset                    ``east_valid`` and ``ring_out_valid`` are 0 or 1 once their
+                                    reset has been applied
+ring answers                        one ring cycle through the node, fields as in the
+                                    interface note
+ring during ring reset              no flit on ``ring_out`` from the second ring edge after
+                                    ``ring_rst_n`` falls
+block spacing                       starts at least T apart since the last core reset
+row gap                             the next block of a row starts within 2.4 T
+row order                           ``row0`` follows ``rowN`` and nothing else
+buffer reuse                        each block's last east beat comes before the first west
+                                    beat of the block two places later
+latency                             every block's first east beat within 3 T of its first
+                                    west beat
+==================================  =========================================================
+
+Block spacing, row gap, row order and buffer reuse count only blocks sent since
+the last core reset, and buffer reuse counts only blocks expected east, because
+the design drops the others before they reach a buffer.
+
+Figures
+-------
+
+The ``workload`` run prints three figures. A block is ready at the last west
+beat of the next block of its row, or at its own last west beat if it has
+``rowN``. Its service runs from its ready beat, or from the previous block's
+first east beat if that is later, to its own last east beat.
+
+====================  ===================================================  ==========
+figure                definition                                           limit
+====================  ===================================================  ==========
+``block_cycles``      1024 plus the largest service time                   T
+``latency_cycles``    largest first west beat to first east beat           3 T
+``mac_columns``       ``MAC_COLUMNS`` of ``nlf_pkg``
+====================  ===================================================  ==========
+
+The run fails if either limit is exceeded.
+
+Runs
+----
+
+========================  ==================================================  ==============================
+run                       content                                             concerns covered
+========================  ==================================================  ==============================
+``+test=workload``        128 x 128 picture, two CTU rows of two blocks,      row-end throughput and the
+                          exactly T apart, after a full preload; prints the   buffer reuse rule, activity
+                          figures                                             for power
+``+test=edges``           64 x 120 picture one block wide (second row 56      bottom picture edge at 1080
+                          rows high), then a 128 x 64 picture whose second    lines, largest gap in a row
+                          block follows at 2.4 T
+``+test=commits``         weight set A, set B loaded after a drain and        parameter epochs, weights
+                          committed between the CTU rows, a lambda-only       loaded after a commit, lambda
+                          commit mid-row, refused launch and second commit,   copy against live tables,
+                          lambda writes straight after a commit               lambda-only commit keeps the
+                                                                              weights
+``+test=core_reset``      core reset while a block is sent east, a block      framing after a core reset,
+                          starting in the first cycle after it, a forced      stale parameters after a reset
+                          picture, reload and one filtered block
+``+test=ring_reset``      ring resets during a weight load and during a       ring reset during a commit,
+                          commit, status, reload and one filtered block       lambda copy
+``+test=reset_min``       both resets at their minimum lengths, alone and     reset behind clock gates
+                          together, from the power-up state, an access in     (with the four-state run)
+                          the first ring cycle after a ring reset
+``+test=handshake``       a minimum core reset at each offset from 0 to 63    weight handshake under a core
+                          cycles after a weight launch at full ring rate,     reset, ring node state after a
+                          status checks, reload and one filtered block        core reset
+========================  ==================================================  ==============================
+
+The runs share one build. Verilator takes the options of sign-off (``--binary
+--timing``, ``--x-initial unique``, ``--x-assign unique``, ``-DFUNCTIONAL``). The
+seven runs take about 20 s of CPU together, most of it in the design. We also run
+them in the four-state simulator, where the X checks above have their meaning.
+
+Not covered
+-----------
+
+- Scan. ``scan_en``, ``scan_mode`` and ``scan_in`` are held at 0, so the scan
+  shift path and the reset bypass in test mode need a run of their own.
+- Physical concerns (macro placement, channel wiring, clock entry, area and IR
+  drop) belong to the layout checks, not to simulation.
+- Ring flits for other nodes are exercised only by the four pass-through flits
+  at the end of each run, never between other traffic.
+- Pictures wider than 128 samples, so the line store's upper addresses and a
+  4,096-wide row are not reached.
+- A last CTU row of fewer than 32 picture rows (``rows`` from 1 to 3), where the
+  lower quadrants hold no picture row at all. Only ``rows`` = 7 is sent.
+- The bench sees outputs only at the ports. A fault inside an engine that does
+  not change the chosen candidate or the samples of any block sent is not
+  detected.
