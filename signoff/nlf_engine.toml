@@ -1,0 +1,81 @@
+include = "signoff/nlf_engine.limits.toml"
+design = "designs/nlf_engine.json"
+
+[files]
+synth = "build/flow/nlf_engine/synth.v"
+def = "build/flow/nlf_engine/3_place.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/nlf_engine.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/nlf_engine.shift.sdc"]
+
+# ENGINE PORT BUDGETS
+# The top takes 60% of the period on every engine input and output.
+[[timing.port]]
+name = "wt_*"
+modes = ["func"]
+input_ns = [0.020, 0.444]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "qw_*"
+modes = ["func"]
+input_ns = [0.020, 0.444]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "dec_*"
+modes = ["func"]
+input_ns = [0.020, 0.444]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "fo_req_*"
+modes = ["func"]
+input_ns = [0.020, 0.444]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "dist_*"
+modes = ["func"]
+output_ns = [0.020, 0.444]
+load_ff = 3.0
+
+[[timing.port]]
+name = "fo_valid"
+modes = ["func"]
+output_ns = [0.020, 0.444]
+load_ff = 3.0
+
+[[timing.port]]
+name = "fo_data"
+modes = ["func"]
+output_ns = [0.020, 0.444]
+load_ff = 3.0
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+# Macros of the rest of the design, for the top's bench
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["tb/models/fakeram7_2048x39.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after placement"
