@@ -1,0 +1,174 @@
+FLOW_HOME ?= /opt/orfs/flow
+KIT := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(KIT)/lib/NLDM
+LEF_DIR := $(KIT)/lef
+SIGNOFF_SDC_DIR ?= /opt/signoff
+
+RTL_DIR ?= rtl
+BUILD ?= build/flow
+THREADS ?= 4
+
+ENGINE := $(BUILD)/nlf_engine
+TOP := $(BUILD)/nlf_top
+
+.PHONY: all synth-engine floorplan-engine place-engine views-engine check-engine \
+        synth-top floorplan-top place-top check-top check clean-flow FORCE
+.DELETE_ON_ERROR:
+
+all: place-engine views-engine place-top check
+
+include tools/flow.mk
+
+# KIT FILES
+VTS := R L SL
+vt_libs = $(LIB_DIR)/asap7sc7p5t_AO_$(1)VT_$(2)_nldm_211120.lib.gz \
+          $(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)VT_$(2)_nldm_220122.lib.gz \
+          $(LIB_DIR)/asap7sc7p5t_OA_$(1)VT_$(2)_nldm_211120.lib.gz \
+          $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)VT_$(2)_nldm_211120.lib.gz \
+          $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)VT_$(2)_nldm_220123.lib
+corner_libs = $(foreach vt,$(VTS),$(call vt_libs,$(vt),$(1)))
+SS_LIBS := $(call corner_libs,SS)
+TT_LIBS := $(call corner_libs,TT)
+FF_LIBS := $(call corner_libs,FF)
+KIT_LEFS := $(LEF_DIR)/asap7_tech_1x_201209.lef $(foreach vt,$(VTS),$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+ENGINE_MACROS := fakeram_256x64
+TOP_MACROS := fakeram7_64x256 fakeram7_2048x39 fakeregfile_128x64
+macro_lefs = $(foreach macro,$(1),$(LEF_DIR)/$(macro).lef)
+macro_libs = $(foreach macro,$(1),$(LIB_DIR)/$(macro).lib)
+
+# Plain flops only: the scan twins are swapped in after the floorplan, and
+# DFFHQx4 has no twin. Clock gates come from the RTL wrapper alone.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*
+TIE_LOW := TIELOx1_ASAP7_75t_R L
+TIE_HIGH := TIEHIx1_ASAP7_75t_R H
+
+RTL_FILES = $(wildcard $(RTL_DIR)/*_pkg.sv) $(filter-out %_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
+
+# CONTENT SIGNATURES
+# A stage depends on its signature alone, which is rewritten only when the
+# content of an input or a setting changes. Dates never rerun a stage.
+# $(call signature,FILE,INPUT_FILES,SETTINGS)
+define signature
+	@mkdir -p $(dir $(1))
+	@{ sha256sum $(2) | cut -c1-64; echo '$(strip $(3))'; } | sha256sum > $(1).new
+	@if cmp -s $(1).new $(1); then rm -f $(1).new; else mv $(1).new $(1); echo "$(1): inputs changed"; fi
+endef
+
+# $(call layout_env,DESIGN,MACROS,MORE_LEFS,MORE_LIBS)
+layout_env = DESIGN=$(1) OUT_DIR=$(BUILD)/$(1) SETTINGS=flow/$(1)/settings.tcl \
+	KIT_LEFS="$(KIT_LEFS)" MACRO_LEFS="$(call macro_lefs,$(2)) $(3)" \
+	SLOW_LIBS="$(SS_LIBS)" MACRO_LIBS="$(call macro_libs,$(2)) $(4)" \
+	SDC_FILE=constraints/$(1).func.sdc SIGNOFF_SDC_DIR=$(SIGNOFF_SDC_DIR) KIT=$(KIT) DONT_USE="$(DONT_USE)"
+
+LAYOUT_COMMON := flow/load.tcl flow/scan_swap.tcl flow/scan_stitch.tcl
+
+# ENGINE
+synth-engine: $(ENGINE)/synth.v
+
+$(ENGINE)/synth.sig: FORCE
+	$(call signature,$@,$(RTL_FILES) $(SYNTH_SCRIPT) constraints/nlf_engine.func.sdc,$(TOOL_VERSIONS) $(SS_LIBS) $(DONT_USE) $(SYNTH_EFFORT))
+
+$(ENGINE)/synth.v: $(ENGINE)/synth.sig
+	$(call run_synthesis,nlf_engine,$(ENGINE),constraints/nlf_engine.func.sdc,$(RTL_FILES),,$(call macro_libs,$(ENGINE_MACROS)))
+	@cat $(ENGINE)/synth_record.txt
+
+floorplan-engine: $(ENGINE)/2_floorplan.odb
+
+$(ENGINE)/floorplan.sig: FORCE $(ENGINE)/synth.v
+	$(call signature,$@,$(ENGINE)/synth.v flow/floorplan.tcl $(LAYOUT_COMMON) $(wildcard flow/nlf_engine/*.tcl) constraints/nlf_engine.func.sdc,$(TOOL_VERSIONS))
+
+$(ENGINE)/2_floorplan.odb: $(ENGINE)/floorplan.sig
+	@echo "$(notdir $@)"
+	@$(call layout_env,nlf_engine,$(ENGINE_MACROS)) NETLIST=$(ENGINE)/synth.v \
+	$(call run_layout,flow/floorplan.tcl,$(ENGINE)/floorplan.log)
+
+place-engine: $(ENGINE)/3_place.odb $(ENGINE)/place.png
+
+$(ENGINE)/place.sig: FORCE $(ENGINE)/2_floorplan.odb
+	$(call signature,$@,$(ENGINE)/2_floorplan.odb flow/place.tcl $(LAYOUT_COMMON) flow/nlf_engine/settings.tcl constraints/nlf_engine.func.sdc,$(TOOL_VERSIONS))
+
+$(ENGINE)/3_place.odb: $(ENGINE)/place.sig
+	@echo "$(notdir $@)"
+	@$(call layout_env,nlf_engine,$(ENGINE_MACROS)) \
+	$(call run_layout,flow/place.tcl,$(ENGINE)/place.log)
+	@cat $(ENGINE)/place_record.txt
+
+$(ENGINE)/place.png: $(ENGINE)/3_place.odb
+	@echo "$(notdir $@)"
+	@DEF_FILE=$(ENGINE)/3_place.def IMAGE=$@ LEFS="$(KIT_LEFS) $(call macro_lefs,$(ENGINE_MACROS))" \
+	$(call run_picture,flow/picture.tcl,$(ENGINE)/picture.log)
+
+# Each corner's timing view comes from its own session, and from constraints
+# without the port drivers, which would otherwise be counted into every arc.
+# Views of the placed engine have no clock tree: they serve the top's
+# floorplan and placement, and later stages name their own database here.
+ENGINE_VIEW_STAGE ?= 3_place
+ENGINE_VIEWS := $(ENGINE)/nlf_engine.lef $(foreach corner,SS TT FF,$(ENGINE)/nlf_engine_$(corner).lib)
+views-engine: $(ENGINE_VIEWS)
+
+$(ENGINE)/views.sig: FORCE $(ENGINE)/$(ENGINE_VIEW_STAGE).odb
+	$(call signature,$@,$(ENGINE)/$(ENGINE_VIEW_STAGE).odb flow/views.tcl flow/load.tcl constraints/nlf_engine.func.sdc,$(TOOL_VERSIONS))
+
+$(ENGINE)/views.sdc: $(ENGINE)/views.sig
+	@grep -v set_driving_cell constraints/nlf_engine.func.sdc > $@
+
+$(ENGINE)/nlf_engine_%.lib: $(ENGINE)/views.sdc
+	@echo "$(notdir $@)"
+	@$(call layout_env,nlf_engine,$(ENGINE_MACROS)) CORNER=$* CORNER_LIBS="$($*_LIBS)" VIEW_SDC=$(ENGINE)/views.sdc VIEW_STAGE=$(ENGINE_VIEW_STAGE) \
+	$(call run_layout,flow/views.tcl,$(ENGINE)/views_$*.log)
+
+$(ENGINE)/nlf_engine.lef: $(ENGINE)/nlf_engine_SS.lib
+
+# TOP
+ENGINE_VIEW_LIBS = $(ENGINE)/nlf_engine_SS.lib
+
+synth-top: $(TOP)/synth.v
+
+$(TOP)/synth.sig: FORCE
+	$(call signature,$@,$(RTL_FILES) $(SYNTH_SCRIPT) constraints/nlf_top.func.sdc,$(TOOL_VERSIONS) $(SS_LIBS) $(DONT_USE) $(SYNTH_EFFORT))
+
+# The engine stays a black box here, though its RTL is in the file list.
+$(TOP)/synth.v: $(TOP)/synth.sig
+	$(call run_synthesis,nlf_top,$(TOP),constraints/nlf_top.func.sdc,$(RTL_FILES),nlf_engine,$(call macro_libs,$(TOP_MACROS)))
+	@cat $(TOP)/synth_record.txt
+
+floorplan-top: $(TOP)/2_floorplan.odb
+
+$(TOP)/floorplan.sig: FORCE $(TOP)/synth.v $(ENGINE_VIEWS)
+	$(call signature,$@,$(TOP)/synth.v $(ENGINE_VIEWS) flow/floorplan.tcl $(LAYOUT_COMMON) $(wildcard flow/nlf_top/*.tcl) constraints/nlf_top.func.sdc,$(TOOL_VERSIONS))
+
+$(TOP)/2_floorplan.odb: $(TOP)/floorplan.sig
+	@echo "$(notdir $@)"
+	@$(call layout_env,nlf_top,$(TOP_MACROS),$(ENGINE)/nlf_engine.lef,$(ENGINE_VIEW_LIBS)) NETLIST=$(TOP)/synth.v \
+	$(call run_layout,flow/floorplan.tcl,$(TOP)/floorplan.log)
+
+place-top: $(TOP)/3_place.odb $(TOP)/place.png
+
+$(TOP)/place.sig: FORCE $(TOP)/2_floorplan.odb
+	$(call signature,$@,$(TOP)/2_floorplan.odb flow/place.tcl $(LAYOUT_COMMON) flow/nlf_top/settings.tcl constraints/nlf_top.func.sdc,$(TOOL_VERSIONS))
+
+$(TOP)/3_place.odb: $(TOP)/place.sig
+	@echo "$(notdir $@)"
+	@$(call layout_env,nlf_top,$(TOP_MACROS),$(ENGINE)/nlf_engine.lef,$(ENGINE_VIEW_LIBS)) \
+	$(call run_layout,flow/place.tcl,$(TOP)/place.log)
+	@cat $(TOP)/place_record.txt
+
+$(TOP)/place.png: $(TOP)/3_place.odb
+	@echo "$(notdir $@)"
+	@DEF_FILE=$(TOP)/3_place.def IMAGE=$@ LEFS="$(KIT_LEFS) $(call macro_lefs,$(TOP_MACROS)) $(ENGINE)/nlf_engine.lef" \
+	$(call run_picture,flow/picture.tcl,$(TOP)/picture.log)
+
+# FLOORPLAN CHECKS
+check-engine: $(ENGINE)/3_place.odb
+	python3 scripts/check_floorplan.py --design nlf_engine --def $(ENGINE)/3_place.def \
+	  --settings flow/nlf_engine/settings.tcl --lef $(KIT_LEFS) $(call macro_lefs,$(ENGINE_MACROS))
+
+check-top: $(TOP)/3_place.odb
+	python3 scripts/check_floorplan.py --design nlf_top --def $(TOP)/3_place.def \
+	  --settings flow/nlf_top/settings.tcl --lef $(KIT_LEFS) $(call macro_lefs,$(TOP_MACROS)) $(ENGINE)/nlf_engine.lef
+
+check: check-engine check-top
+
+clean-flow:
+	rm -rf $(ENGINE) $(TOP)

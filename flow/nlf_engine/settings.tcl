@@ -1,0 +1,39 @@
+# FLOORPLAN
+set utilization 0.62           ;# cells, taps and macros over the core, after growth
+set growth 0.08                ;# cells that the clock tree and repair add
+set aspect 1.53                ;# width over height of the core
+set core_margin 1.08           ;# die edge to core, four rows
+set site asap7sc7p5t
+
+# MACROS
+set sram_master fakeram_256x64
+set sram_pairs 5
+set sram_channel 6.48          ;# between the pin edges of a mirrored pair
+set sram_pair_gap 0.54         ;# between the backs of neighbouring pairs
+set sram_orientations {MY R0}  ;# left and right macro of a pair
+
+# TAPS
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set macro_halo 1.0             ;# rows cut around each macro
+
+# PINS
+set pin_edge bottom            ;# faces the spine
+set pin_layers {M3 M5}         ;# vertical layers on a horizontal edge
+set weight_pins {wt_*}
+set weight_span 60.0           ;# weight pins in this stretch at the inner end
+set clock_inset 1.0            ;# clock pin from the inner corner
+
+# POWER
+set supply_pin_layer M6
+set m5_strap_pitch 2.16
+set m6_strap_pitch 4.32
+
+# ROUTING
+set min_routing_layer M2
+set max_routing_layer M6
+
+# PLACEMENT
+set place_density 0.66
+set scan_chains {clk 8}        ;# clock and chain count
+set max_chain_length 2000

@@ -1,0 +1,48 @@
+# FLOORPLAN
+set die_margin 5.0             ;# die edge to the strips, engines and core
+set west_strip 80.0
+set east_strip 15.0
+set spine_height 50.0
+set channel_width 12.0         ;# between west and east engines, placement blocked
+set site asap7sc7p5t
+
+# ENGINES
+set engine_master nlf_engine
+set engine_orientations {R0 MY MX R180}   ;# quadrants 0 to 3, all facing the spine
+
+# MACROS
+set weight_master fakeram7_64x256
+set weight_channel 6.48        ;# between the pin edges of a mirrored pair
+set weight_orientations {MY R0}
+set line_master fakeram7_2048x39
+set line_orientation MY        ;# pins face east
+set line_channel 6.48
+set halo_master fakeregfile_128x64
+set macro_halo 1.0
+
+# TAPS
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# PINS
+set ring_pins {ring_*}         ;# north edge, over the west strip
+set west_pins {west_*}
+set east_pins {east_*}
+set horizontal_pin_layer M4
+set vertical_pin_layer M5
+
+# POWER
+set m5_strap_pitch 5.4
+set m6_strap_pitch 5.4
+set m7_strap_pitch 10.8        ;# also reaches every engine's M6 pins
+set mesh_pitch 40.0            ;# M8 and M9, each rail; the bump sites lie on M9
+set mesh_width 1.6
+
+# ROUTING
+set min_routing_layer M2
+set max_routing_layer M7
+
+# PLACEMENT
+set place_density 0.60
+set scan_chains {clk 6 ring_clk 2}
+set max_chain_length 2000
