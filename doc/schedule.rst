@@ -79,14 +79,14 @@ tokens.
 ==========================  ===========  ===========
 cycles of a block           8 columns    4 columns
 ==========================  ===========  ===========
-parameter beats             7            10
+parameter beats             8            10
 MAC tokens                  44,280       88,560
 fill tokens                 1,600        1,600
 segment starts              220          220
 bubbles                     96           96
 drain and distortions       89           89
 dist_valid latency          2            2
-total, measured             46,294       90,577
+total, measured             46,295       90,577
 ==========================  ===========  ===========
 
 Sequencer control

@@ -175,15 +175,36 @@ module nlf_param_store
   end
 
   // LOOKUP
-  logic [15:0] lambda_pick [2];
+  // The first stage picks the entry within each group of eight QPs of the
+  // block's copy, the second picks the group. Stages beyond these two only
+  // delay the answer.
+  localparam int GROUPS = 8;
 
-  assign lambda_pick[0] = lambda_copy[0][16 * lut_qp +: 16];
-  assign lambda_pick[1] = lambda_copy[1][16 * lut_qp +: 16];
+  logic [15:0]  lambda_group [GROUPS];
+  logic [2:0]   group_select;
+  logic         rate_copy_select;
+  logic [15:0]  lambda_stage [LOOKUP_LATENCY - 1];
+  logic [143:0] rates_stage [LOOKUP_LATENCY - 1];
 
   always_ff @(posedge clk) begin
-    lut_lambda <= lut_copy ? lambda_pick[1] : lambda_pick[0];
-    lut_rates <= lut_copy ? rate_copy[1] : rate_copy[0];
+    for (int g = 0; g < GROUPS; g++) begin
+      lambda_group[g] <= lambda_copy[lut_copy][16 * (8 * g + int'(lut_qp[2:0])) +: 16];
+    end
+    group_select <= lut_qp[5:3];
+    rate_copy_select <= lut_copy;
   end
+
+  always_ff @(posedge clk) begin
+    lambda_stage[0] <= lambda_group[group_select];
+    rates_stage[0] <= rate_copy[rate_copy_select];
+    for (int s = 1; s < LOOKUP_LATENCY - 1; s++) begin
+      lambda_stage[s] <= lambda_stage[s - 1];
+      rates_stage[s] <= rates_stage[s - 1];
+    end
+  end
+
+  assign lut_lambda = lambda_stage[LOOKUP_LATENCY - 2];
+  assign lut_rates = rates_stage[LOOKUP_LATENCY - 2];
 
   // BLOCKS IN FLIGHT
   logic [2:0] pair_blocks [2];

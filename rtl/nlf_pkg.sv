@@ -62,6 +62,9 @@ package nlf_pkg;
   localparam int TOKEN_LEAD = 2;                       // cycles a token runs ahead of its weights
   localparam int FO_LATENCY = 6;                       // fo_req_valid to fo_valid at the pins
 
+  // LAMBDA AND RATE LOOKUP
+  localparam int LOOKUP_LATENCY = 2;                   // cycles from lut_qp and lut_copy to lut_lambda and lut_rates
+
   localparam logic [2:0] OP_IDLE = 3'd0;
   localparam logic [2:0] OP_PARAM = 3'd1;
   localparam logic [2:0] OP_FILL = 3'd2;

@@ -37,8 +37,10 @@ module nlf_rd_decision
   // BLOCK QUEUE
   // The next block can start its compute before the sums of the current one
   // come back, so two tags are kept. The lookup moves on to the next block as
-  // soon as the last rate has been taken, so a block's first sum may come
-  // three cycles after the previous block's last one.
+  // soon as the last rate has been taken, and its answer comes LOOKUP_LATENCY
+  // cycles after lut_qp. A block's first sum must therefore come at least
+  // LOOKUP_LATENCY + 2 cycles after the previous block's last one. The schedule
+  // puts a whole block of compute between them.
   block_tag_t tag_entry [2];
   logic       buffer_entry [2];
   logic [1:0] entry_valid;
@@ -123,6 +125,12 @@ module nlf_rd_decision
 
   assign beat_valid = dist_valid_q[0] & dist_valid_q[1] & dist_valid_q[2] & dist_valid_q[3];
   assign beat_last = (beat_index == 4'(LAST_CANDIDATE));
+
+  // LOOKUP GAP CHECK
+  for (genvar k = 1; k <= LOOKUP_LATENCY + 1; k++) begin : g_lookup_gap
+    assert property (@(posedge clk) disable iff (!rst_n)
+                     beat_valid |-> !$past(beat_valid && beat_last, k));
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -277,19 +285,40 @@ module nlf_rd_decision
   // STAGE 5: COMPARISONS
   // The running minimum is split over two cycles to keep the wide compare out
   // of its loop. Each cost is compared with the cost before it and with the
-  // best before that, and the next stage picks one of the two verdicts.
+  // best before that, and the next stage picks one of the two verdicts. Each
+  // compare is done in two halves here and joined in the next stage.
+  localparam int LOW_BITS = COST_BITS / 2;
+
+  typedef struct packed {
+    logic high_below;
+    logic high_equal;
+    logic low_below;
+  } verdict_t;
+
+  function automatic verdict_t compare(row_t a, row_t b);
+    verdict_t v;
+    v.high_below = a[COST_BITS-1:LOW_BITS] < b[COST_BITS-1:LOW_BITS];
+    v.high_equal = a[COST_BITS-1:LOW_BITS] == b[COST_BITS-1:LOW_BITS];
+    v.low_below = a[LOW_BITS-1:0] < b[LOW_BITS-1:0];
+    return v;
+  endfunction
+
+  function automatic logic below(verdict_t v);
+    return v.high_below | (v.high_equal & v.low_below);
+  endfunction
+
   logic                    valid_s5;
   logic [3:0]              index_s5;
   row_t                    cost_s5;
-  logic                    below_previous_s5;
-  logic                    below_best_s5;
+  verdict_t                previous_s5;
+  verdict_t                best_s5;
   row_t                    best_cost;
 
   always_ff @(posedge clk) begin
     index_s5 <= index_s4;
     cost_s5 <= cost_s4;
-    below_previous_s5 <= cost_s4 < cost_s5;
-    below_best_s5 <= cost_s4 < best_cost;
+    previous_s5 <= compare(cost_s4, cost_s5);
+    best_s5 <= compare(cost_s4, best_cost);
   end
 
   always_ff @(posedge clk) begin
@@ -307,7 +336,7 @@ module nlf_rd_decision
   logic                    previous_taken;
   logic                    take_candidate;
 
-  assign take_candidate = (index_s5 == 4'd0) | (previous_taken ? below_previous_s5 : below_best_s5);
+  assign take_candidate = (index_s5 == 4'd0) | below(previous_taken ? previous_s5 : best_s5);
 
   always_ff @(posedge clk) begin
     if (valid_s5) begin

@@ -22,8 +22,10 @@ module nlf_weight_seq
 );
 
   localparam int PARTS = MAC_PASSES;          // weight word halves a beat
-  localparam int QP_GAP = 3;                  // QP conditioning settles after word 38
-  localparam int QP_BEAT = 3 * PARTS + QP_GAP;
+  // The QP beat is sent so that it settles in QP conditioning in the cycle the
+  // station takes it. Word 38 is read on beat 2 PARTS.
+  localparam int QP_LATENCY = 5;              // QP conditioning registers, word 38 to the beat
+  localparam int QP_BEAT = 2 * PARTS + QP_LATENCY;
   localparam int BUBBLE = 24;                 // last line buffer write of a segment
   localparam int DRAIN = 80;                  // last SSE sum after the last token
   localparam int LAST_STEP = 43;
@@ -120,8 +122,6 @@ module nlf_weight_seq
   logic       is_fill;
   logic [1:0] layer;
   logic [5:0] row;
-  logic [5:0] row_count;
-  logic [5:0] width;
   logic       segment_valid;
   logic [2:0] reads;
   logic [2:0] writes;
@@ -129,24 +129,34 @@ module nlf_weight_seq
   logic       last_tap;
   logic       last_pass;
 
+  // Segment k < 4 runs layer 4 - k over steps 12 - 3 k to 43 - k, on rows
+  // 32 + 2 k wide. The checks of all four layers compare against constants, so
+  // that only a select by the segment remains on the path to the state
+  // register.
+  logic [3:0] layer_runs;       // layer segments that run in this step
+  logic [3:0] layer_last;       // layer segments whose last column this is
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      layer_runs[k] = step >= 6'(12 - 3 * k) && step < 6'(44 - k);
+      layer_last[k] = column == 6'(31 + 2 * k);
+    end
+  end
+
   always_comb begin
     is_fill = segment == 3'd4;
     layer = 2'(3'd3 - segment);
     if (is_fill) begin
       row = step;
-      row_count = 6'd40;
-      width = 6'd40;
       reads = NO_BUFFER;
       writes = 3'd0;
     end else begin
       row = step - 6'(3 * (int'(layer) + 1));
-      row_count = 6'(38 - 2 * int'(layer));
-      width = row_count;
       reads = {1'b0, layer};
       writes = layer == 2'd3 ? NO_BUFFER : 3'(layer + 1'b1);
     end
-    segment_valid = is_fill ? step < 6'd40 : step >= 6'(3 * (int'(layer) + 1)) && row < row_count;
-    last_column = column == width - 1'b1;
+    segment_valid = is_fill ? step < 6'd40 : layer_runs[segment[1:0]];
+    last_column = is_fill ? column == 6'd39 : layer_last[segment[1:0]];
     last_tap = is_fill || tap == 4'd8;
     last_pass = is_fill || pass == 1'(PARTS - 1);
   end
