@@ -635,9 +635,11 @@ module nlf_engine
   end
 
   always_ff @(posedge clk) begin
-    if (res_valid) begin
-      res_wr_data[16*res_meta.column[1:0] +: 8] <= res0;
-      res_wr_data[16*res_meta.column[1:0] + 8 +: 8] <= res1;
+    for (int k = 0; k < 4; k++) begin
+      if (res_valid && res_meta.column[1:0] == 2'(k)) begin
+        res_wr_data[16*k +: 8] <= res0;
+        res_wr_data[16*k + 8 +: 8] <= res1;
+      end
     end
     res_wr_buffer <= res_meta.res_buffer;
     res_wr_addr <= {res_meta.row[4:0], res_meta.column[4:2]};

@@ -70,8 +70,10 @@ module nlf_engine_params
 
   // WORD 38, scales kept per residual buffer
   always_ff @(posedge clk) begin
-    if (beat_valid && beat == BEAT_SCALES && !part)
-      scales[64*res_buffer +: 64] <= word[63:0];
+    for (int b = 0; b < 2; b++) begin
+      if (beat_valid && beat == BEAT_SCALES && !part && res_buffer == 1'(b))
+        scales[64*b +: 64] <= word[63:0];
+    end
   end
 
   // QP BEAT

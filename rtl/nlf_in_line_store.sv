@@ -136,8 +136,10 @@ module nlf_in_line_store (
   end
 
   always_ff @(posedge clk) begin
-    if (read_valid[2]) begin
-      top_row[80 * read_pair[2] +: 80] <= {mem_rdata[2][19:0], mem_rdata[1][29:0], mem_rdata[0][29:0]};
+    for (int p = 0; p < 8; p++) begin
+      if (read_valid[2] && read_pair[2] == 3'(p)) begin
+        top_row[80 * p +: 80] <= {mem_rdata[2][19:0], mem_rdata[1][29:0], mem_rdata[0][29:0]};
+      end
     end
   end
 

@@ -23,7 +23,10 @@ module nlf_in_row_buffer (
 
   // Recon stops at the last picture row, so every later row and the bottom
   // halo repeat it without further work. Source keeps the beats as they come.
-  assign in_picture = (block_rows == 3'd0) | (row_band < block_rows);
+  // The sob beat is written while block_rows still holds the previous block's
+  // value, unloaded after power-up. Row band 0 is always in the picture, and
+  // the explicit term keeps an unknown block_rows off that first write.
+  assign in_picture = (row_band == 3'd0) | (block_rows == 3'd0) | (row_band < block_rows);
 
   always_ff @(posedge clk) begin
     for (int g = 0; g < 16; g++) begin

@@ -179,8 +179,10 @@ module nlf_requant
   end
 
   always_ff @(posedge clk) begin
-    if (byte_valid)
-      word[8*byte_channel +: 8] <= byte_value;
+    for (int c = 0; c < 8; c++) begin
+      if (byte_valid && byte_channel == 3'(c))
+        word[8*c +: 8] <= byte_value;
+    end
     word_meta <= byte_meta;
   end
 
