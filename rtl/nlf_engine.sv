@@ -107,6 +107,13 @@ module nlf_engine
   logic       active;
   logic       mac_clk;
   logic       sse_clk;
+  logic       gate_reset;
+
+  // The gates are clocked ahead of the flops, so their reset input comes from a
+  // register here rather than from the reset pin, whose budget is the top's.
+  always_ff @(posedge clk) begin
+    gate_reset <= !rst_n;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -124,7 +131,7 @@ module nlf_engine
   nlf_clock_gate u_mac_gate (
     .clk         (clk),
     .enable      (active),
-    .reset       (!rst_n),
+    .reset       (gate_reset),
     .test_enable (scan_en),
     .gated_clk   (mac_clk)
   );
@@ -132,7 +139,7 @@ module nlf_engine
   nlf_clock_gate u_sse_gate (
     .clk         (clk),
     .enable      (active),
-    .reset       (!rst_n),
+    .reset       (gate_reset),
     .test_enable (scan_en),
     .gated_clk   (sse_clk)
   );

@@ -79,3 +79,40 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after placement"
+
+# RESET, SCAN AND CLOCK PORTS
+# The synchronous reset comes from the top's reset pipeline and has the data
+# ports' budget. The scan ports keep the same budget in func, where they carry
+# nothing.
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.020, 0.444]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.020, 0.444]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.020, 0.444]
+load_ff = 3.0
+
+[[timing.port]]
+name = "clk"
+driver = "BUFx2_ASAP7_75t_R"
+
+# SHIFT
+# Every port takes the same 60% share of the 10 ns shift period.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.020, 6.0]
+output_ns = [0.020, 6.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3.0
+

@@ -39,3 +39,55 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after placement"
+
+# CLOCK AND RESET PORTS
+[[timing.port]]
+name = "*clk"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "*rst_n"
+driver = "BUFx2_ASAP7_75t_R"
+
+# SCAN PORTS
+# In func the scan ports have no budget, only a bound. In shift they take 60%
+# of the 10 ns shift period, as the engine's do.
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3.0
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3.0
+
+# WEST, EAST AND RING IN SHIFT
+# The neighbours keep the functional budgets while the chains shift.
+[[timing.port]]
+name = "west_*"
+modes = ["shift"]
+input_ns = [0.0, 0.330]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "east_*"
+modes = ["shift"]
+output_ns = [0.0, 0.300]
+load_ff = 3.0
+
+[[timing.port]]
+name = "ring_in_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["shift"]
+output_ns = [0.0, 5.0]
+load_ff = 3.0
