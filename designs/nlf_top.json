@@ -76,7 +76,8 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=reset_min",
-      "+test=handshake"
+      "+test=handshake",
+      "+test=decisions"
     ],
     "timescale": "1ns/1ps"
   },

@@ -120,7 +120,7 @@ last beat.
 Test cases
 ----------
 
-``python3 model/make_cases.py`` writes all seven folders in about two seconds
+``python3 model/make_cases.py`` writes all eight folders in about five seconds
 and gives identical files on every run. Each case has its own seed. Pictures are
 synthetic: a gradient with a sine texture, a checker patch, a near-white disc, a
 near-black rectangle and a diagonal line, with noise and 8 x 8 offsets added to
@@ -134,6 +134,13 @@ totals of each block, then searches lambda and rates until the four blocks pick
 four different candidates. ``make_cases.py`` fails if that search, saturation or
 clipping does not happen.
 
+For ``decisions`` the generator computes the totals of its blocks in the same
+way and then draws rate tables. For each table and block it tries the lambda on
+either side of every point where two candidates' costs cross, and keeps the one
+that leaves the two cheapest costs closest. It keeps the table with the fewest
+blocks that pick candidate 0, then with the smallest worst gap, and fails if
+that gap is over 128. Each block therefore needs a QP of its own.
+
 ============  ============  ============  ================  ============
 case          west blocks   east blocks   candidates        run, kclk
 ============  ============  ============  ================  ============
@@ -144,6 +151,8 @@ core_reset    7             5             4, 4, 0, 0, 4     533 to 771
 ring_reset    3             3             7, 7, 5           227 to 643
 reset_min     1             1             5                 52 to 278
 handshake     1             1             8                 112 to 347
+decisions     10            10            8, 8, 1, 1, 1,    844 to 1,097
+                                          8, 1, 8, 0, 0
 ============  ============  ============  ================  ============
 
 The run lengths are the model's bounds in clk cycles. The two forced blocks of
@@ -164,6 +173,14 @@ Notes on single cases:
   reads 0 back. That flit is dropped, so no answer comes back for it.
 - ``handshake`` resets the core at offsets of 0 to 63 clk cycles after a launch,
   which covers about 4.7 ring cycles and so all four phases of the handshake.
+- ``decisions`` starts with 6,000 cycles of ``noise``, which the model only
+  counts as time, since the reset that follows clears all it could have
+  changed. LAMBDA and RATE are written twice, the second time with every bit
+  inverted, and read back after each pass. Its east file holds ten blocks, but
+  the eighth is cut by a reset during its compute and the ninth by a reset
+  about 47,000 cycles after its start, near the end of its compute, so the
+  bench compares eight. The cost gaps of the compared blocks are 53, 41, 55,
+  58, 10, 35, 58 and 0.
 
 Self-test
 ---------

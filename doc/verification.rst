@@ -75,6 +75,11 @@ command                        bench behaviour
 ``wait N``                     N idle ``clk`` cycles.
 ``drain``                      Waits until every expected block has come out, and
                                fails after 4 T.
+``noise N``                    N ``clk`` cycles of random traffic before any reset:
+                               random blocks with random headers and gaps on the
+                               west port, random data while ``west_valid`` is low,
+                               and a random flit on three ring cycles in four.
+                               Allowed only as the first line.
 ``reset core N``               ``rst_n`` falls 0.3 of a period after a ``clk``
                                rise and rises N periods later at the same phase.
 ``reset ring N``               ``ring_rst_n`` falls 2.5 ns after a ``ring_clk``
@@ -85,7 +90,9 @@ command                        bench behaviour
 =============================  ===================================================
 
 When a core reset is first seen, the bench stops expecting every block that has
-not fully come out and drops any part of a block already received. Resets
+not fully come out and drops any part of a block already received. Nothing is
+checked on a port before the first reset of its domain, so ``noise`` leaves the
+design in an arbitrary state that the following resets must clear. Resets
 shorter than 100 ns (core) or 40 ns (ring) fail the run.
 
 A flit sampled while ``ring_rst_n`` is low or at the first ring edge after it
@@ -171,11 +178,26 @@ run                       content                                             co
 ``+test=handshake``       a minimum core reset at each offset from 0 to 63    weight handshake under a core
                           cycles after a weight launch at full ring rate,     reset, ring node state after a
                           status checks, reload and one filtered block        core reset
+``+test=decisions``       random traffic, then both resets at the core        LAMBDA and RATE storage bit by
+                          minimum; every LAMBDA and RATE register written     bit, distortion sums of every
+                          and read back with each bit at 0 and 1; a 128 x     quadrant and both input
+                          104 picture with QP 0 to 63 and all slice types,    buffers, lower quadrants with
+                          pictures of 8, 16 and 24 rows, all with tables      no picture row, core reset in
+                          that leave the two cheapest candidates close; a     compute and in the decision,
+                          core reset during a block's compute, another near   reset from a busy state
+                          the end of one, a reload and one filtered block
 ========================  ==================================================  ==============================
+
+In ``decisions`` the model picks the rates and one lambda a block so that the
+two cheapest costs of every block lie within 128 of each other (0 to 58 in the
+committed case). The decisions of the other runs are mostly settled by lambda
+times rate, so an error of a few thousand in a distortion sum does not show
+there. Here it changes the candidate and every beat of the block.
 
 The runs share one build. Verilator takes the options of sign-off (``--binary
 --timing``, ``--x-initial unique``, ``--x-assign unique``, ``-DFUNCTIONAL``). The
-seven runs take about 20 s of CPU together, most of it in the design. We also run
+eight runs took 30.7 s together on a loaded machine (``decisions`` 9.3 s), most
+of it in the design. We also run
 them in the four-state simulator, where the X checks above have their meaning.
 
 Not covered
@@ -189,8 +211,12 @@ Not covered
   at the end of each run, never between other traffic.
 - Pictures wider than 128 samples, so the line store's upper addresses and a
   4,096-wide row are not reached.
-- A last CTU row of fewer than 32 picture rows (``rows`` from 1 to 3), where the
-  lower quadrants hold no picture row at all. Only ``rows`` = 7 is sent.
+- A lost reset of a valid bit in the engines' MAC pipeline shows only when the
+  reset falls on a cycle where the bit is set. A random power-up state gives
+  that at times, and no run places a reset on every phase of the nine-cycle
+  pixel, so such a fault is not certain to be caught.
+- Clock-gate enables that open a gate more often than needed, and SRAM enables
+  that read when nothing uses the data, change power only.
 - The bench sees outputs only at the ports. A fault inside an engine that does
   not change the chosen candidate or the samples of any block sent is not
   detected.

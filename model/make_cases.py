@@ -19,6 +19,8 @@ CORE_RESET_MIN = 136   # 100 ns at 740.7 ps, rounded up
 RING_RESET_MIN = 4     # 40 ns at 10 ns
 SETTLE = 400
 EPOCH_WAIT = 200
+NOISE = 6000
+CLOSE_MARGIN = 128     # largest cost gap between the two best candidates in decisions
 
 
 def bits(*names):
@@ -65,6 +67,12 @@ class Case:
     def wait(self, cycles):
         self.model.wait(cycles)
         self.lines.append("wait %d" % cycles)
+
+    # Random traffic before the first reset, which the model need not follow.
+    def noise(self, cycles):
+        assert len(self.lines) == 1, "noise must come first"
+        self.model.wait(cycles)
+        self.lines.append("noise %d" % cycles)
 
     def drain(self):
         self.model.drain()
@@ -211,6 +219,49 @@ def choose_tables(rng, totals, qps, trials=4000):
     for qp, value in zip(qps, lam_values):
         lam[qp] = int(value)
     return lam, [int(r) for r in rates], winners
+
+
+def closest(total, rates):
+    """Lambda that brings the two cheapest candidates closest, with that gap."""
+    best = None
+    for a in range(CANDIDATES):
+        for b in range(a + 1, CANDIDATES):
+            if rates[a] == rates[b]:
+                continue
+            edge = (int(total[a]) - int(total[b])) / (rates[b] - rates[a])
+            for lam in {int(np.floor(edge)), int(np.ceil(edge))}:
+                if not 0 <= lam < 1 << 16:
+                    continue
+                costs = np.sort(decide(total, lam, rates)[1])
+                key = (int(costs[1] - costs[0]), lam)
+                if best is None or key < best:
+                    best = key
+    return best
+
+
+def close_tables(rng, totals, qps, trials=300):
+    """Rates and one lambda a block that leave each block's two best costs a few units apart.
+
+    A small error in any distortion sum then changes the winner, which the
+    east stream shows.
+    """
+    assert len(set(qps)) == len(qps), "each block needs its own lambda"
+    best = None
+    for _ in range(trials):
+        rates = [int(v) for v in rng.integers(0, 1 << 16, CANDIDATES)]
+        found = [closest(total, rates) for total in totals]
+        if None in found:
+            continue
+        winners = [decide(total, lam, rates)[0] for total, (_, lam) in zip(totals, found)]
+        score = (winners.count(0), max(gap for gap, _ in found))
+        if best is None or score < best[0]:
+            best = (score, rates, found)
+    (widest, _), rates, found = best
+    assert widest <= CLOSE_MARGIN, "no close tables found"
+    lam = [int(v) for v in rng.integers(0, 1 << 16, 64)]
+    for qp, (_, value) in zip(qps, found):
+        lam[qp] = value
+    return lam, rates, [gap for gap, _ in found]
 
 
 def dry_totals(west_blocks, weight_set):
@@ -499,6 +550,70 @@ def handshake(offsets=64):
     return case
 
 
+def decisions():
+    case = Case("decisions", 808)
+    rng = case.rng
+    set_a, set_b = weights(rng), weights(rng)
+    picture_blocks = blocks(rng, 128, 104, [0, 63, 17, 46], [0, 1, 2, 3])
+    shallow = [blocks(rng, 64, 8 * rows, [qp], [slice_type])[0]
+               for rows, qp, slice_type in ((1, 9, 3), (2, 38, 2), (3, 55, 1))]
+    first = picture_blocks + shallow
+    lam, rates, gaps = close_tables(rng, dry_totals(first, set_a), [b.qp for b in first])
+    cut = blocks(rng, 64, 64, [24], [2])[0]
+    late = blocks(rng, 64, 64, [50], [0])[0]
+    last = blocks(rng, 64, 64, [3], [3])[0]
+    lam_b, rates_b, gaps_b = close_tables(rng, dry_totals([late, last], set_b), [50, 3])
+    case.gaps = gaps + gaps_b
+
+    case.noise(NOISE)
+    case.start()
+
+    case.note("every LAMBDA and RATE register read back with each bit at 0 and at 1")
+    values = [int(v) for v in rng.integers(0, 1 << 16, 64 + CANDIDATES)]
+    values = [(value | 4) if index % 2 == 0 else (value & ~4) for index, value in enumerate(values)]
+    for pattern in (values, [value ^ 0xFFFF for value in values]):
+        for index, value in enumerate(pattern):
+            case.write(ADDR_LAMBDA + index, value, queued=True)
+        case.ringwait()
+        for index in range(len(pattern)):
+            case.read(ADDR_LAMBDA + index)
+
+    case.preload(set_a, lam, rates)
+    case.note("128 x 104 with QP 0 and 63 and every slice type, then pictures of 8, 16 and 24 rows")
+    for block in first:
+        case.block(block)
+
+    case.note("core reset in the middle of a block's compute")
+    case.block(cut)
+    case.wait(20000)
+    case.reset("core", CORE_RESET_MIN)
+    case.wait(SETTLE)
+    case.status(need=bits(CORE_RESET_SEEN, PARAMS_VALID, SET_COMPLETE))
+    case.write(ADDR_CLEAR, 1 << CORE_RESET_SEEN)
+    words_b = set_b.to_words(rng)
+    case.load(words_b)
+    case.tables(lam_b, rates_b)
+    case.ringwait()
+    case.wait(SETTLE)
+    case.write(ADDR_COMMIT, 1)
+    case.wait(EPOCH_WAIT)
+
+    case.note("core reset near the end of a block's compute, then reload and one block")
+    case.block(late)
+    case.wait(46000)
+    case.reset("core", CORE_RESET_MIN)
+    case.wait(SETTLE)
+    case.load(words_b)
+    case.ringwait()
+    case.wait(SETTLE)
+    case.write(ADDR_COMMIT, 1)
+    case.wait(EPOCH_WAIT)
+    case.status(need=bits(PARAMS_VALID))
+    case.block(last)
+    case.drain()
+    return case
+
+
 def summary(case, east):
     results = sorted(case.model.results, key=lambda r: r.block.east_index)
     picks = [r.candidate for r in results]
@@ -518,7 +633,7 @@ def main():
             break
     else:
         raise AssertionError("no junk lambda changes block 2 of commits")
-    built += [case, core_reset(), ring_reset(), reset_min(), handshake()]
+    built += [case, core_reset(), ring_reset(), reset_min(), handshake(), decisions()]
     for case in built:
         summary(case, case.save())
 

@@ -71,7 +71,7 @@ module nlf_tb;
 
   // PROGRAM
   typedef enum int {RING_WRITE, RING_READ, RING_QUEUE, RING_WAIT, SEND_BLOCK, IDLE, DRAIN,
-                    RESET_CORE, RESET_RING, RESET_BOTH} opcode_t;
+                    RESET_CORE, RESET_RING, RESET_BOTH, NOISE} opcode_t;
   typedef enum int {START_PERIOD, START_GAP, START_NOW} start_t;
 
   typedef struct {
@@ -136,6 +136,8 @@ module nlf_tb;
   longint      ring_reset_edges = 0;
   longint      ring_release_edges = 0;
   bit          flit_live = 1'b0;
+  bit          noise_ring = 1'b0;           // random flits before the first ring reset
+  bit          noise_seen = 1'b0;
   logic [63:0] flit_request = '0;
   longint      flit_seq = 0;
   int          flit_kind = 0;
@@ -321,6 +323,8 @@ module nlf_tb;
     int previous;
     longint spacing;
 
+    if (!core_reset_seen)
+      return;
     if (!west_valid) begin
       if (west_beat != 0)
         fail($sformatf("west block broken after %0d beats", west_beat));
@@ -391,7 +395,10 @@ module nlf_tb;
 
   // RING DRIVER
   always @(negedge ring_clk) begin
-    if (ring_queue.size() > 0) begin
+    if (noise_ring) begin
+      ring_in_valid <= 1'($urandom_range(0, 3) != 0);
+      ring_in_data <= noise_flit();
+    end else if (ring_queue.size() > 0) begin
       ring_in_valid <= 1'b1;
       ring_in_data <= ring_queue.pop_front();
       ring_driven++;
@@ -450,7 +457,7 @@ module nlf_tb;
 
     // flit taken at this edge
     flit_live = 1'b0;
-    if (ring_in_valid) begin
+    if (ring_in_valid && !(noise_seen && !ring_reset_seen)) begin
       flit_live = 1'b1;
       flit_request = ring_in_data;
       flit_seq = ring_in_seq;
@@ -508,6 +515,23 @@ module nlf_tb;
     if (!write && (answer[31:0] & mask) !== data)
       fail($sformatf("ring read of %h gave %h, expected %h under mask %h", address, answer[31:0], data, mask));
   endtask
+
+  // Half the noise flits are taken by this node, mostly at mapped registers.
+  function automatic logic [63:0] noise_flit();
+    logic [63:0] flit;
+    logic [15:0] address;
+    flit = {$urandom, $urandom};
+    case ($urandom_range(0, 3))
+      0: address = 16'($urandom_range(0, 3));
+      1: address = 16'h0010 + 16'($urandom_range(0, 31));
+      2: address = 16'h0100 + 16'($urandom_range(0, 72));
+      default: address = 16'($urandom);
+    endcase
+    flit[55:40] = address;
+    if ($urandom_range(0, 1) == 0)
+      flit[63:56] = {1'b0, flit[62], 6'd0};
+    return flit;
+  endfunction
 
   // PASS-THROUGH FLITS
   // Flits for other nodes and answers are sent at the end, when nothing else is on the ring.
@@ -661,6 +685,9 @@ module nlf_tb;
       end else if (word[0] == "wait" && count == 2) begin
         command.op = IDLE;
         ok = parse_decimal(word[1], command.number);
+      end else if (word[0] == "noise" && count == 2) begin
+        command.op = NOISE;
+        ok = program_list.size() == 0 && parse_decimal(word[1], command.number) && command.number > 0;
       end else if (word[0] == "drain" && count == 1) begin
         command.op = DRAIN;
         ok = 1'b1;
@@ -735,6 +762,39 @@ module nlf_tb;
     end
     west_valid = 1'b0;
     west_data = '0;
+  endtask
+
+  // Random blocks with random gaps on the west port and random flits on the ring,
+  // so that the resets after it start from a busy, arbitrary state.
+  task automatic noise(longint cycles);
+    longint last;
+    int beat;
+    int gap;
+    logic [95:0] data;
+    last = cycle + cycles;
+    noise_seen = 1'b1;
+    noise_ring = 1'b1;
+    beat = 0;
+    gap = 0;
+    @(negedge clk);
+    while (cycle < last) begin
+      data = {$urandom, $urandom, $urandom};
+      data[WEST_SOB] = beat == 0;
+      if (gap > 0) begin
+        west_valid = 1'b0;
+        gap--;
+      end else begin
+        west_valid = 1'b1;
+        beat = (beat + 1) % BLOCK_BEATS;
+        if (beat == 0)
+          gap = $urandom_range(0, 3) == 0 ? 0 : $urandom_range(1, 64);
+      end
+      west_data = data;
+      @(negedge clk);
+    end
+    west_valid = 1'b0;
+    west_data = '0;
+    noise_ring = 1'b0;
   endtask
 
   task automatic drain();
@@ -828,6 +888,10 @@ module nlf_tb;
       end
       DRAIN:
         drain();
+      NOISE: begin
+        watchdog_cycle = cycle + command.number + 64;
+        noise(command.number);
+      end
       RESET_CORE: begin
         watchdog_cycle = cycle + command.number + 64;
         reset_core(command.number);
