@@ -9,6 +9,8 @@ run    level and stage           setup WNS   TNS        hold    GR      DRC     
 1      top, synthesis            -60 est.    --         --      --      --        38506  5888
 2      engine, placement         +37.7       0          +8.5    --      --        35445  5679
 2      top, placement            +0.5        0          +23.7   --      --        50817  8137
+3      top, placement            +38.9       0          +21.7   --      --        50986  --
+4      engine, route             +10.8       0          +3.7    --      0         37221  5861
 =====  ========================  ==========  =========  ======  ======  ========  =====  ================
 
-Each run has its record: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``.
+Each run has its record, ``rNN_*.rst``. Hold is the worst of SS and FF.

@@ -3,7 +3,8 @@ design = "designs/nlf_engine.json"
 
 [files]
 synth = "build/flow/nlf_engine/synth.v"
-def = "build/flow/nlf_engine/3_place.def"
+def = "build/flow/nlf_engine/6_final.def"
+gds = "build/flow/nlf_engine/6_final.gds"
 
 [[mode]]
 name = "func"
