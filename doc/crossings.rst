@@ -154,35 +154,35 @@ both modules has one:
 The lookup outputs are unknown after power-up until the first commit has
 written a copy, so users must qualify them with the block's ``params_valid``.
 
-=================================  ================================================  ================================================
-case                               ring node                                         parameter store
-=================================  ================================================  ================================================
-core reset, nothing open           sees ``core_in_reset`` (at least four ring        clears ``params_valid``, ``cur_pair``,
-                                   cycles), sets ``core_reset_seen``, clears the     ``cur_lcopy``, both acknowledges, the block
-                                   written-word bits and refuses launches and        counters and ``wmem_write``; keeps both
-                                   commits while it lasts                            copies; disarms both requests
-core reset during a weight         drops the transfer (``xfer_req`` low,             a word captured before the reset may already
-transfer                           ``transfer_open`` clear) and clears               be written; a pending ``wmem_write`` is
-                                   ``set_complete``                                  cleared; a request still high when the reset
-                                                                                     ends is ignored until it has been seen low
-core reset during a commit         drops the commit and releases the table lock      a commit carried out before the reset is
-                                                                                     undone as far as the epoch goes
-                                                                                     (``params_valid``, ``cur_pair`` and
-                                                                                     ``cur_lcopy`` return to 0)
-ring reset, nothing open           clears staging, WADDR, sticky bits, the written-  nothing
+=================================  =================================================  ================================================
+case                               ring node                                          parameter store
+=================================  =================================================  ================================================
+core reset, nothing open           sees ``core_in_reset`` (at least four ring         clears ``params_valid``, ``cur_pair``,
+                                   cycles), sets ``core_reset_seen``, clears the      ``cur_lcopy``, both acknowledges, the block
+                                   written-word bits and refuses launches and         counters and ``wmem_write``; keeps both
+                                   commits while it lasts                             copies; disarms both requests
+core reset during a weight         drops the transfer (``xfer_req`` low,              a word captured before the reset may already
+transfer                           ``transfer_open`` clear) and clears                be written; a pending ``wmem_write`` is
+                                   ``set_complete``                                   cleared; a request still high when the reset
+                                                                                      ends is ignored until it has been seen low
+core reset during a commit         drops the commit and releases the table lock       a commit carried out before the reset is
+                                                                                      undone as far as the epoch goes
+                                                                                      (``params_valid``, ``cur_pair`` and
+                                                                                      ``cur_lcopy`` return to 0)
+ring reset, nothing open           clears staging, WADDR, sticky bits, the written-   nothing
                                    word bits and the flit output; keeps the hold
                                    register, LAMBDA and RATE
 ring reset during a weight         lowers ``xfer_req``; leaves ``transfer_open`` set  has seen the request (it was high for at least
-transfer                           and the tables locked until both acknowledges     one ring cycle) and writes the word from its
-                                   read low                                          own capture register, then lowers
-                                                                                     ``xfer_ack`` as usual
-ring reset during a commit         lowers ``commit_req``; leaves ``commit_open``     carries out the commit from the unchanged
-                                   set and the tables locked until both              tables and ``commit_swap``
+transfer                           and the tables locked until both acknowledges      one ring cycle) and writes the word from its
+                                   read low                                           own capture register, then lowers
+                                                                                      ``xfer_ack`` as usual
+ring reset during a commit         lowers ``commit_req``; leaves ``commit_open``      carries out the commit from the unchanged
+                                   set and the tables locked until both               tables and ``commit_swap``
                                    acknowledges read low
-both resets (power-up)             as a ring reset; ``core_reset_seen`` reads 1      as a core reset
+both resets (power-up)             as a ring reset; ``core_reset_seen`` reads 1       as a core reset
                                    only if the node leaves reset while the core
                                    is still in it
-=================================  ================================================  ================================================
+=================================  =================================================  ================================================
 
 Ring flits are dropped while the node is in reset, and ``ring_out_valid`` is 0
 then. A request pulse cut short by a ring reset still lasts a full ring cycle,

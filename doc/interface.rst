@@ -12,26 +12,26 @@ the specification (Izoard-NLF specification), which uses the same names.
 Ports
 -----
 
-==================  =====  =====  ==========  =============================================
-port                dir    width  clock       use
-==================  =====  =====  ==========  =============================================
-``clk``             in     1                  core clock, 1.35 GHz
-``rst_n``           in     1      async       core reset, active low
-``ring_clk``        in     1                  ring clock, 100 MHz, asynchronous to ``clk``
-``ring_rst_n``      in     1      async       ring reset, active low
-``west_valid``      in     1      ``clk``     a west beat is present
-``west_data``       in     96     ``clk``     west beat, see below
-``east_valid``      out    1      ``clk``     an east beat is present
-``east_data``       out    48     ``clk``     east beat, see below
+==================  =====  =====  ============  =============================================
+port                dir    width  clock         use
+==================  =====  =====  ============  =============================================
+``clk``             in     1                    core clock, 1.35 GHz
+``rst_n``           in     1      async         core reset, active low
+``ring_clk``        in     1                    ring clock, 100 MHz, asynchronous to ``clk``
+``ring_rst_n``      in     1      async         ring reset, active low
+``west_valid``      in     1      ``clk``       a west beat is present
+``west_data``       in     96     ``clk``       west beat, see below
+``east_valid``      out    1      ``clk``       an east beat is present
+``east_data``       out    48     ``clk``       east beat, see below
 ``ring_in_valid``   in     1      ``ring_clk``  a flit is present
 ``ring_in_data``    in     64     ``ring_clk``  ring flit, see below
 ``ring_out_valid``  out    1      ``ring_clk``  a flit is present
 ``ring_out_data``   out    64     ``ring_clk``  forwarded or answered flit
-``scan_en``         in     1                  scan shift enable
-``scan_mode``       in     1                  test mode, holds synchronized resets inactive
-``scan_in``         in     40                 scan chain inputs
-``scan_out``        out    40                 scan chain outputs
-==================  =====  =====  ==========  =============================================
+``scan_en``         in     1                    scan shift enable
+``scan_mode``       in     1                    test mode, holds synchronized resets inactive
+``scan_in``         in     40                   scan chain inputs
+``scan_out``        out    40                   scan chain outputs
+==================  =====  =====  ============  =============================================
 
 In functional mode ``scan_en`` and ``scan_mode`` are 0 and ``scan_in`` is
 ignored. Chains 0 to 31 run through the tile engines (chain ``8q + i`` is chain
@@ -45,9 +45,9 @@ A block is 64 x 64 luma samples, sent as 1024 beats in raster order, four sample
 beat, on consecutive cycles. Beat ``i`` carries row ``i / 16`` and columns
 ``4 (i mod 16)`` to ``4 (i mod 16) + 3`` of the block.
 
-==========  =====  ==============================================================
+==========  =====  ===============================================================
 bits        name   meaning
-==========  =====  ==============================================================
+==========  =====  ===============================================================
 9:0         r0     reconstructed sample, leftmost of the four
 19:10       r1     reconstructed sample
 29:20       r2     reconstructed sample
@@ -64,7 +64,7 @@ bits        name   meaning
 91          ctu0   block lies in the first CTU row of the picture
 94:92       rows   picture rows in the block in units of 8, 0 meaning 64
 95          --     reserved, ignored
-==========  =====  ==============================================================
+==========  =====  ===============================================================
 
 Bits 95:80 are read on the ``sob`` beat only. A picture is a sequence of CTU rows,
 each a sequence of blocks from ``row0`` to ``rowN``. A block with ``row0`` and
@@ -133,9 +133,9 @@ Registers
 
 Unmapped addresses read 0 and ignore writes. Reserved bits read 0.
 
-=============  =========  ======  ===================================================
+=============  =========  ======  ====================================================
 address        name       access  content
-=============  =========  ======  ===================================================
+=============  =========  ======  ====================================================
 0x0000         ID         RO      0x4E4C4631
 0x0001         STATUS     RO      see below
 0x0002         CLEAR      W       a 1 in bits 11:8 clears that sticky status bit
@@ -145,7 +145,7 @@ address        name       access  content
                                   a write to WDATA15 launches the word
 0x0100-0x013F  LAMBDA     RW      15:0, lambda for QP 0 to 63, unsigned
 0x0140-0x0148  RATE       RW      15:0, rate of candidates 0 to 8, unsigned
-=============  =========  ======  ===================================================
+=============  =========  ======  ====================================================
 
 =====  ====================  ======================================================
 bit    STATUS field          meaning
@@ -223,9 +223,9 @@ Resets
 Both resets assert asynchronously and release through a two-stage synchronizer
 in their own clock domain. ``scan_mode`` holds the synchronized resets inactive.
 
-==============  ===============  ===============================================
+==============  ===============  =================================================
 reset           minimum length   what it does alone
-==============  ===============  ===============================================
+==============  ===============  =================================================
 ``rst_n``       100 ns           Clears the block pipeline: blocks in flight are
                                  dropped and the east stream stops at once, so the
                                  last block sent may lack ``eob``. Clears
@@ -240,7 +240,7 @@ reset           minimum length   what it does alone
                                  launches are refused until the core shows no
                                  transfer or commit open. The core keeps its
                                  weight sets, lambda and rates.
-==============  ===============  ===============================================
+==============  ===============  =================================================
 
 The 100 ns of ``rst_n`` cover the core's synchronizer, its reset pipeline to the
 engines, the clock gates (which open during reset), and at least four
@@ -265,9 +265,9 @@ No port takes a transfer while the logic behind it is in reset:
 Requests that meet
 ------------------
 
-=====================================  ============================================
+=====================================  ==============================================
 requests                               outcome
-=====================================  ============================================
+=====================================  ==============================================
 ring weight write and sequencer read   Never meet. A word is written only into the
 of one weight macro                    next pair, and only while no block in flight
                                        uses it (``pair_busy`` clear).
@@ -290,4 +290,4 @@ ring reset during a weight transfer    The core finishes the word from its own c
 or commit                              of the hold register; the node refuses new
                                        launches and keeps the tables locked until
                                        the core is idle.
-=====================================  ============================================
+=====================================  ==============================================

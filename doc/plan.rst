@@ -15,13 +15,13 @@ C is the number of MAC columns in an engine, ``MAC_COLUMNS`` in ``nlf_pkg``. It 
 Levels
 ------
 
-=======================  ============  ======================  =========================
-level                    module        instances               sign-off configuration
-=======================  ============  ======================  =========================
-top                      ``nlf_top``   1                       ``signoff/nlf_top.toml``
+=======================  ==============  ======================  ===========================
+level                    module          instances               sign-off configuration
+=======================  ==============  ======================  ===========================
+top                      ``nlf_top``     1                       ``signoff/nlf_top.toml``
 tile engine (hardened)   ``nlf_engine``  ``u_engine0`` to        ``signoff/nlf_engine.toml``
-                                       ``u_engine3``
-=======================  ============  ======================  =========================
+                                         ``u_engine3``
+=======================  ==============  ======================  ===========================
 
 Engine ``u_engineQ`` filters quadrant Q of every block: 0 top-left, 1 top-right,
 2 bottom-left, 3 bottom-right. The four engines share one netlist and run in
@@ -205,9 +205,9 @@ dx``, and output channel c is the MAC column that uses the weight at C = 8.
 Units
 -----
 
-=====================  ===================  ===========================================
+=====================  ===================  ============================================
 unit                   module               job
-=====================  ===================  ===========================================
+=====================  ===================  ============================================
 input distributor      ``nlf_in_dist``      west port registers, framing, block tags,
                                             quadrant split, halo from the line store and
                                             the left-halo store, padding, writes to the
@@ -227,7 +227,7 @@ register ring node     ``nlf_ring_node``    ``ring_clk`` domain: flits, register
 parameter store        ``nlf_param_store``  ``clk`` side of the crossings: weight
                                             writes, commits, epochs, lambda copies
 tile engine            ``nlf_engine``       see below
-=====================  ===================  ===========================================
+=====================  ===================  ============================================
 
 Wrappers stand between the logic and every macro, clock gate and synchronizer:
 ``nlf_sram_256x64``, ``nlf_sram_64x256``, ``nlf_sram_2048x39``,
@@ -256,34 +256,34 @@ one candidate a cycle while layer 4 spends nine cycles a pixel.
 Engine ports
 ~~~~~~~~~~~~
 
-===================  ===  =====  ==========================================================
-port                 dir  width  use
-===================  ===  =====  ==========================================================
-``clk``              in   1      core clock
-``rst_n``            in   1      synchronous reset from the top's reset pipeline
-``scan_en``          in   1      scan shift enable
-``scan_in``          in   8      chain inputs
-``scan_out``         out  8      chain outputs
-``wt_valid``         in   1      a token is on the bus
-``wt_token``         in   32     schedule token
-``wt_data``          in   64 C   weights or a parameter beat
-``qw_valid``         in   1      input buffer write
-``qw_buffer``        in   1      which input buffer
-``qw_addr``          in   9      word in the buffer
-``qw_data``          in   64     word
-``qw_rows``          in   6      quadrant rows in the picture, 0 to 32, kept per buffer
-``dist_valid``       out  1      nine beats, candidate 0 first
-``dist_sum``         out  30     quadrant distortion of one candidate
-``dec_valid``        in   1      candidate returned
-``dec_buffer``       in   1      residual buffer of the block
-``dec_candidate``    in   4      0 to 8
-``fo_req_valid``     in   1      filtered output request
-``fo_req_in_buffer``  in  1      input buffer of the block
-``fo_req_res_buffer`` in  1      residual buffer of the block
-``fo_req_beat``      in   8      quadrant beat: row in 7:3, four-sample group in 2:0
-``fo_valid``         out  1      answer, a fixed number of cycles after the request
-``fo_data``          out  40     four filtered samples, leftmost in 9:0
-===================  ===  =====  ==========================================================
+========================  ===  =====  ==========================================================
+port                      dir  width  use
+========================  ===  =====  ==========================================================
+``clk``                   in   1      core clock
+``rst_n``                 in   1      synchronous reset from the top's reset pipeline
+``scan_en``               in   1      scan shift enable
+``scan_in``               in   8      chain inputs
+``scan_out``              out  8      chain outputs
+``wt_valid``              in   1      a token is on the bus
+``wt_token``              in   32     schedule token
+``wt_data``               in   64 C   weights or a parameter beat
+``qw_valid``              in   1      input buffer write
+``qw_buffer``             in   1      which input buffer
+``qw_addr``               in   9      word in the buffer
+``qw_data``               in   64     word
+``qw_rows``               in   6      quadrant rows in the picture, 0 to 32, kept per buffer
+``dist_valid``            out  1      nine beats, candidate 0 first
+``dist_sum``              out  30     quadrant distortion of one candidate
+``dec_valid``             in   1      candidate returned
+``dec_buffer``            in   1      residual buffer of the block
+``dec_candidate``         in   4      0 to 8
+``fo_req_valid``          in   1      filtered output request
+``fo_req_in_buffer``      in   1      input buffer of the block
+``fo_req_res_buffer`` in       1      residual buffer of the block
+``fo_req_beat``           in   8      quadrant beat: row in 7:3, four-sample group in 2:0
+``fo_valid``              out  1      answer, a fixed number of cycles after the request
+``fo_data``               out  40     four filtered samples, leftmost in 9:0
+========================  ===  =====  ==========================================================
 
 Every data port is registered inside the engine next to its pin. ``clk``,
 ``rst_n`` and ``scan_en`` are not.
@@ -295,26 +295,26 @@ Each input buffer is 512 words of 64 bits in two macros (word ``a`` in macro
 ``a[8]``). Samples are 10 bits, sample ``j`` of a word in bits ``10 j + 9 : 10 j``,
 unused bits 0.
 
-============  ===============================  =========================================
-words         content                          samples
-============  ===============================  =========================================
-``8 r + 0``   recon, halo row r (0 to 39),     quadrant columns -4 to -1
-              quadrant row ``r - 4``
-``8 r + w``   recon, w from 1 to 6             columns ``6 (w - 1)`` to ``6 (w - 1) + 5``,
-                                               word 6 holding only columns 30 and 31
-``8 r + 7``   recon                            columns 32 to 35
-``320 + 6 r + w``  source, row r (0 to 31),    columns ``6 w`` to ``6 w + 5``, word 5
-              w from 0 to 5                    holding only columns 30 and 31
-============  ===============================  =========================================
+=================  ===============================  ===========================================
+words              content                          samples
+=================  ===============================  ===========================================
+``8 r + 0``        recon, halo row r (0 to 39),     quadrant columns -4 to -1
+                   quadrant row ``r - 4``
+``8 r + w``        recon, w from 1 to 6             columns ``6 (w - 1)`` to ``6 (w - 1) + 5``,
+                                                    word 6 holding only columns 30 and 31
+``8 r + 7``        recon                            columns 32 to 35
+``320 + 6 r + w``  source, row r (0 to 31),         columns ``6 w`` to ``6 w + 5``, word 5
+                   w from 0 to 5                    holding only columns 30 and 31
+=================  ===============================  ===========================================
 
 The distributor writes every recon word already padded.
 
 Memories
 --------
 
-================  ======================  =====  =============================================
+================  ======================  =====  ==============================================
 group             macro                   count  use
-================  ======================  =====  =============================================
+================  ======================  =====  ==============================================
 input buffers     ``fakeram_256x64``      4      per engine, two buffers of two macros
 line buffers      ``fakeram_256x64``      4      per engine, three rows of each layer input
 residuals         ``fakeram_256x64``      2      per engine, 1024 pixels x 2 heads x 8 bits
@@ -322,7 +322,7 @@ weight sets       ``fakeram7_64x256``     4      two pairs, each pair one set of
 line store        ``fakeram7_2048x39``    3      four halo lines of a 4,096-wide picture, three
                                                  samples a word
 left-halo store   ``fakeregfile_128x64``  1      68 rows of four samples, both ports on ``clk``
-================  ======================  =====  =============================================
+================  ======================  =====  ==============================================
 
 The kit's SRAM views are typical only, so timing through them carries a 10%
 derate and every figure that rests on them is an estimate.
@@ -330,12 +330,12 @@ derate and every figure that rests on them is an estimate.
 Clocks and resets
 -----------------
 
-========== =========== =========== ==========================================
-clock      func        shift       source
-========== =========== =========== ==========================================
-``clk``    740.7 ps    10 ns       south edge, centre of the south channel
-``ring_clk``  10 ns    10 ns       north edge, asynchronous to ``clk``
-========== =========== =========== ==========================================
+============  ===========  ===========  ==========================================
+clock         func         shift        source
+============  ===========  ===========  ==========================================
+``clk``       740.7 ps     10 ns        south edge, centre of the south channel
+``ring_clk``  10 ns        10 ns        north edge, asynchronous to ``clk``
+============  ===========  ===========  ==========================================
 
 Uncertainty is 22 ps for setup and 10 ps for hold, with 5% OCV on cells and nets
 and 10% on the SRAMs, whose views are typical only. Timing is signed off at SS

@@ -6,16 +6,16 @@ LVT and SLVT), registers kept, instantiated clock gates kept and plain flops
 only (scan twins are swapped in after the floorplan). ``make synth-engine``
 and ``make synth-top``; the top takes the engine as a black box.
 
-======================  ============  =============
-figure                  nlf_engine    nlf_top
-======================  ============  =============
-cells                   33,217        38,506
-registers               7,220         11,730
-cell area (um2)         4,874         5,888
-macro area (um2)        6,880         16,406
-macros                  10            8 and 4 engines
-RVT / LVT / SLVT cells  20,611 / 7,726 / 4,880   37,862 / 361 / 283
-======================  ============  =============
+======================  ======================  ======================
+figure                  nlf_engine              nlf_top
+======================  ======================  ======================
+cells                   33,217                  38,506
+registers               7,220                   11,730
+cell area (um2)         4,874                   5,888
+macro area (um2)        6,880                   16,406
+macros                  10                      8 and 4 engines
+RVT / LVT / SLVT cells  20,611 / 7,726 / 4,880  37,862 / 361 / 283
+======================  ======================  ======================
 
 Sizing parameter
 ----------------
