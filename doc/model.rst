@@ -150,13 +150,13 @@ commits       4             4             0, 1, 8, 1        351 to 734
 core_reset    7             5             4, 4, 0, 0, 4     533 to 771
 ring_reset    3             3             7, 7, 5           227 to 643
 reset_min     1             1             5                 52 to 278
-handshake     1             1             8                 112 to 347
+handshake     3             3             8, 0, 1           208 to 447
 decisions     10            10            8, 8, 1, 1, 1,    844 to 1,097
                                           8, 1, 8, 0, 0
 ============  ============  ============  ================  ============
 
-The run lengths are the model's bounds in clk cycles. The two forced blocks of
-``core_reset`` carry candidate 0 and ``forced``.
+The run lengths are the model's bounds in clk cycles. The forced blocks (two
+in ``core_reset``, one in ``handshake``) carry candidate 0 and ``forced``.
 
 Notes on single cases:
 
@@ -168,11 +168,21 @@ Notes on single cases:
 - ``core_reset`` resets the core 46,900 cycles after block 1 is sent, which the
   specification's latency figure of T + 47,000 places in block 0's east
   output. Whether block 0 is cut depends on the real latency. The outcome is
-  defined either way, because the testbench skips unfinished blocks.
+  defined either way, because the testbench skips unfinished blocks. Before
+  the reset, set B is loaded and committed while blocks 0 and 1 still use set
+  A, and STATUS shows ``pair_busy`` set and the commit closed. The wait after
+  the swap is 46,900 less the 9,340 cycles that its ring traffic takes in the
+  testbench. Set B comes from a second random stream, so the pictures and the
+  other sets are the same as in the case without the swap.
 - ``reset_min`` writes WADDR in the first ring cycle after a ring reset and
   reads 0 back. That flit is dropped, so no answer comes back for it.
 - ``handshake`` resets the core at offsets of 0 to 63 clk cycles after a launch,
   which covers about 4.7 ring cycles and so all four phases of the handshake.
+  It then commits set B, sends block 0 and loads set C. The COMMIT write for C
+  is a ``ringq`` followed at once by the core reset, so the reset reaches the
+  core before the commit's acknowledge can return to the node. Block 1 is sent
+  before the reload of set D and new tables and comes out forced. Block 2
+  follows the commit of D and is filtered with it.
 - ``decisions`` starts with 6,000 cycles of ``noise``, which the model only
   counts as time, since the reset that follows clears all it could have
   changed. LAMBDA and RATE are written twice, the second time with every bit

@@ -167,9 +167,11 @@ run                       content                                             co
                           commit mid-row, refused launch and second commit,   copy against live tables,
                           lambda writes straight after a commit               lambda-only commit keeps the
                                                                               weights
-``+test=core_reset``      core reset while a block is sent east, a block      framing after a core reset,
-                          starting in the first cycle after it, a forced      stale parameters after a reset
-                          picture, reload and one filtered block
+``+test=core_reset``      a swap committed while blocks 0 and 1 use the old   framing after a core reset,
+                          pair, core reset after the commit has closed while  stale parameters after a reset,
+                          block 0 is sent east, a block starting in the       core reset while ``pair_busy``
+                          first cycle after it, a forced picture, reload and  is set
+                          one filtered block
 ``+test=ring_reset``      ring resets during a weight load and during a       ring reset during a commit,
                           commit, status, reload and one filtered block       lambda copy
 ``+test=reset_min``       both resets at their minimum lengths, alone and     reset behind clock gates
@@ -177,7 +179,10 @@ run                       content                                             co
                           the first ring cycle after a ring reset
 ``+test=handshake``       a minimum core reset at each offset from 0 to 63    weight handshake under a core
                           cycles after a weight launch at full ring rate,     reset, ring node state after a
-                          status checks, reload and one filtered block        core reset
+                          status checks, reload and a block in flight, then   core reset, commit dropped and
+                          a swap committed while it uses the old pair, a      table lock released by a core
+                          core reset before the commit is acknowledged, a     reset
+                          forced block, reload and one filtered block
 ``+test=decisions``       random traffic, then both resets at the core        LAMBDA and RATE storage bit by
                           minimum; every LAMBDA and RATE register written     bit, distortion sums of every
                           and read back with each bit at 0 and 1; a 128 x     quadrant and both input
@@ -188,6 +193,14 @@ run                       content                                             co
                           the end of one, a reload and one filtered block
 ========================  ==================================================  ==============================
 
+``core_reset`` and ``handshake`` read STATUS after each core reset that follows
+a swap, and again after the reload. After the reset only ``core_reset_seen``
+may be set, so a node that keeps ``commit_open`` or the table lock fails there.
+After the reload no launch or table write may have been refused, and
+``set_complete`` must be set. The commit that follows must set
+``params_valid``, blocks sent before it must come out forced, and the next
+block must be filtered with the reloaded set and tables.
+
 In ``decisions`` the model picks the rates and one lambda a block so that the
 two cheapest costs of every block lie within 128 of each other (0 to 58 in the
 committed case). The decisions of the other runs are mostly settled by lambda
@@ -196,8 +209,8 @@ there. Here it changes the candidate and every beat of the block.
 
 The runs share one build. Verilator takes the options of sign-off (``--binary
 --timing``, ``--x-initial unique``, ``--x-assign unique``, ``-DFUNCTIONAL``). The
-eight runs took 30.7 s together on a loaded machine (``decisions`` 9.3 s), most
-of it in the design. We also run
+eight runs took 33.9 s together on a loaded machine (``decisions`` 8.5 s,
+``handshake`` 2.1 s), most of it in the design. We also run
 them in the four-state simulator, where the X checks above have their meaning.
 
 Not covered

@@ -21,10 +21,17 @@ SETTLE = 400
 EPOCH_WAIT = 200
 NOISE = 6000
 CLOSE_MARGIN = 128     # largest cost gap between the two best candidates in decisions
+SWAP_CYCLES = 9340     # ring traffic of the swap in core_reset, as the testbench runs it
 
 
 def bits(*names):
     return sum(1 << name for name in names)
+
+
+RESET_STATUS = bits(CORE_RESET_SEEN, TABLES_LOCKED, COMMIT_OPEN, TRANSFER_OPEN, SET_COMPLETE,
+                    PARAMS_VALID, PAIR_BUSY, CORE_IN_RESET)
+RELOAD_STATUS = bits(SET_COMPLETE, LAUNCH_REFUSED, TABLE_WRITE_REFUSED, TABLES_LOCKED, PARAMS_VALID,
+                     PAIR_BUSY)
 
 
 # PROGRAM WRITER
@@ -404,21 +411,32 @@ def core_reset():
     set_a, set_c = weights(rng), weights(rng)
     lam, rates = tables(rng)
     lam_c, rates_c = tables(rng)
+    # Set B draws from a stream of its own, so that the pictures and sets
+    # drawn from the case's stream stay as they were before the swap.
+    spare = np.random.default_rng(4040)
+    set_b = weights(spare)
     case.start()
     case.preload(set_a, lam, rates)
 
-    case.note("reset while block 0 is expected on the east port")
+    case.note("swap while blocks 0 and 1 use the old pair, reset while block 0 is expected east")
     first = blocks(rng, 128, 64, [28, 36], [0, 1])
     for block in first:
         case.block(block)
-    case.wait(46900)
+    case.load(set_b.to_words(spare))
+    case.ringwait()
+    case.wait(SETTLE)
+    case.status(need=bits(SET_COMPLETE, PAIR_BUSY, TRANSFER_OPEN))
+    case.write(ADDR_COMMIT, 1)
+    case.wait(SETTLE)
+    case.status(need=bits(PAIR_BUSY, COMMIT_OPEN, TABLES_LOCKED, SET_COMPLETE, PARAMS_VALID))
+    case.wait(46900 - SWAP_CYCLES)
     case.reset("core", CORE_RESET_MIN)
 
     case.note("picture starting in the first cycle after reset, dropped")
     second = blocks(rng, 128, 64, [33, 33], [2, 2])
     case.block(second[0], now=True, dropped=True)
     case.wait(SETTLE)
-    case.status(need=bits(CORE_RESET_SEEN, PARAMS_VALID, SET_COMPLETE, CORE_IN_RESET, TRANSFER_OPEN))
+    case.status(need=RESET_STATUS)
     case.write(ADDR_CLEAR, 1 << CORE_RESET_SEEN)
     case.block(second[1], dropped=True)
 
@@ -431,10 +449,10 @@ def core_reset():
     case.tables(lam_c, rates_c)
     case.ringwait()
     case.wait(SETTLE)
-    case.status(need=bits(SET_COMPLETE, PARAMS_VALID, PAIR_BUSY))
+    case.status(need=RELOAD_STATUS)
     case.write(ADDR_COMMIT, 1)
     case.wait(EPOCH_WAIT)
-    case.status(need=bits(PARAMS_VALID))
+    case.status(need=bits(PARAMS_VALID, COMMIT_REFUSED))
     case.block(blocks(rng, 64, 64, [31], [2])[0])
     case.drain()
     return case
@@ -538,14 +556,42 @@ def handshake(offsets=64):
                               PARAMS_VALID))
         case.write(ADDR_CLEAR, 1 << CORE_RESET_SEEN)
 
-    case.note("reload, commit and one filtered block")
+    case.note("reload, commit and a block in flight")
     case.load(set_b.to_words(rng))
     case.ringwait()
     case.wait(SETTLE)
+    case.status(need=RELOAD_STATUS)
     case.write(ADDR_COMMIT, 1)
     case.wait(EPOCH_WAIT)
     case.status(need=bits(PARAMS_VALID, SET_COMPLETE))
     case.block(blocks(rng, 64, 64, [29], [3])[0])
+
+    case.note("swap while block 0 uses the old pair, core reset before the commit is acknowledged")
+    set_c, set_d = weights(rng), weights(rng)
+    lam_d, rates_d = tables(rng)
+    case.load(set_c.to_words(rng))
+    case.ringwait()
+    case.wait(SETTLE)
+    case.status(need=bits(SET_COMPLETE, PAIR_BUSY, TRANSFER_OPEN))
+    # The reset follows the queued write at once, so that it reaches the core
+    # before the commit's acknowledge can get back to the node.
+    case.write(ADDR_COMMIT, 1, queued=True)
+    case.reset("core", CORE_RESET_MIN)
+    case.wait(SETTLE)
+    case.status(need=RESET_STATUS)
+    case.write(ADDR_CLEAR, 1 << CORE_RESET_SEEN)
+
+    case.note("forced block, then reload, commit and one filtered block")
+    case.block(blocks(rng, 64, 64, [12], [1])[0], now=True)
+    case.load(set_d.to_words(rng))
+    case.tables(lam_d, rates_d)
+    case.ringwait()
+    case.wait(SETTLE)
+    case.status(need=RELOAD_STATUS)
+    case.write(ADDR_COMMIT, 1)
+    case.wait(EPOCH_WAIT)
+    case.status(need=bits(PARAMS_VALID, COMMIT_REFUSED))
+    case.block(blocks(rng, 64, 64, [52], [0])[0])
     case.drain()
     return case
 
