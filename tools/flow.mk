@@ -1,6 +1,7 @@
 SYNTHESIS := gatesyn
 LAYOUT := laypnr
 PICTURE := openroad
+GDS_MERGE := klayout
 
 SYNTH_SCRIPT := tools/synth.tcl
 SYNTH_EFFORT ?= 2
@@ -28,4 +29,10 @@ endef
 # $(call run_picture,SCRIPT,LOG)
 define run_picture
 	QT_QPA_PLATFORM=offscreen $(PICTURE) -no_init -no_splash -threads $(THREADS) -exit $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
+endef
+
+# $(call run_gds,DEF,LEFS,CELL_GDS,EMPTY_CELLS,OUT,LOG)
+define run_gds
+	$(GDS_MERGE) -zz -r flow/gds.py -rd def_file=$(1) -rd lefs="$(2)" -rd cells="$(3)" -rd empty="$(4)" -rd out=$(5) \
+	  -rd tech=$(KIT)/KLayout/asap7.lyt > $(6) 2>&1 || { tail -20 $(6); exit 1; }
 endef
