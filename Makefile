@@ -10,12 +10,16 @@ THREADS ?= 4
 
 ENGINE := $(BUILD)/nlf_engine
 TOP := $(BUILD)/nlf_top
+ENGINE_SDC := constraints/nlf_engine.func.sdc constraints/nlf_engine.shift.sdc
+TOP_SDC := constraints/nlf_top.func.sdc constraints/nlf_top.shift.sdc
 
 .PHONY: all synth-engine floorplan-engine place-engine views-engine check-engine \
-        synth-top floorplan-top place-top check-top check clean-flow FORCE
+        cts-engine groute-engine route-engine gds-engine \
+        synth-top floorplan-top place-top check-top check clean-flow FORCE \
+        cts-top groute-top route-top gds-top
 .DELETE_ON_ERROR:
 
-all: place-engine views-engine place-top check
+all: gds-engine views-engine gds-top check
 
 include tools/flow.mk
 
@@ -101,24 +105,76 @@ $(ENGINE)/place.png: $(ENGINE)/3_place.odb
 
 # Each corner's timing view comes from its own session, and from constraints
 # without the port drivers, which would otherwise be counted into every arc.
-# Views of the placed engine have no clock tree: they serve the top's
-# floorplan and placement, and later stages name their own database here.
-ENGINE_VIEW_STAGE ?= 3_place
+# The views come from the routed engine, with its tree and extracted
+# parasitics. ENGINE_VIEW_STAGE=3_place gives views of the placed engine, with
+# ideal clocks, for a top floorplan ahead of the engine's routing.
+ENGINE_VIEW_STAGE ?= 6_final
+ENGINE_VIEW_SPEF := $(if $(filter 3_place,$(ENGINE_VIEW_STAGE)),,$(ENGINE)/$(ENGINE_VIEW_STAGE).spef)
 ENGINE_VIEWS := $(ENGINE)/nlf_engine.lef $(foreach corner,SS TT FF,$(ENGINE)/nlf_engine_$(corner).lib)
 views-engine: $(ENGINE_VIEWS)
 
 $(ENGINE)/views.sig: FORCE $(ENGINE)/$(ENGINE_VIEW_STAGE).odb
-	$(call signature,$@,$(ENGINE)/$(ENGINE_VIEW_STAGE).odb flow/views.tcl flow/load.tcl constraints/nlf_engine.func.sdc,$(TOOL_VERSIONS))
+	$(call signature,$@,$(ENGINE)/$(ENGINE_VIEW_STAGE).odb $(ENGINE_VIEW_SPEF) flow/views.tcl flow/load.tcl constraints/nlf_engine.func.sdc,$(TOOL_VERSIONS))
 
 $(ENGINE)/views.sdc: $(ENGINE)/views.sig
 	@grep -v set_driving_cell constraints/nlf_engine.func.sdc > $@
 
 $(ENGINE)/nlf_engine_%.lib: $(ENGINE)/views.sdc
 	@echo "$(notdir $@)"
-	@$(call layout_env,nlf_engine,$(ENGINE_MACROS)) CORNER=$* CORNER_LIBS="$($*_LIBS)" VIEW_SDC=$(ENGINE)/views.sdc VIEW_STAGE=$(ENGINE_VIEW_STAGE) \
+	@$(call layout_env,nlf_engine,$(ENGINE_MACROS)) CORNER=$* CORNER_LIBS="$($*_LIBS)" VIEW_SDC=$(ENGINE)/views.sdc \
+	VIEW_STAGE=$(ENGINE_VIEW_STAGE) $(if $(ENGINE_VIEW_SPEF),VIEW_SPEF=$(ENGINE_VIEW_SPEF)) \
 	$(call run_layout,flow/views.tcl,$(ENGINE)/views_$*.log)
 
 $(ENGINE)/nlf_engine.lef: $(ENGINE)/nlf_engine_SS.lib
+
+# CLOCK TREE, ROUTING AND GDS
+# From the clock tree on, stages time both modes at the slow and fast corners.
+# Global routing is a stage of its own, so that congestion and slack can be
+# judged before the long detailed route starts.
+BACKEND_COMMON := flow/load.tcl flow/scenes.tcl flow/report.tcl flow/rename_clashes.tcl
+KIT_GDS := $(foreach vt,$(VTS),$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+scene_env = SHIFT_SDC_FILE=constraints/$(1).shift.sdc FAST_LIBS="$(FF_LIBS)" FAST_MACRO_LIBS="$(2)"
+
+# $(call layout_stage,DIR,DESIGN,SCRIPT,FROM,TO,MACROS,MORE_LEFS,SLOW_MORE_LIBS,FAST_MORE_LIBS)
+define layout_stage
+$(1)/$(3).sig: FORCE $(1)/$(4).odb
+	$$(call signature,$$@,$(1)/$(4).odb flow/$(3).tcl $$(BACKEND_COMMON) flow/$(2)/settings.tcl constraints/$(2).func.sdc constraints/$(2).shift.sdc,$$(TOOL_VERSIONS))
+
+$(1)/$(5).odb: $(1)/$(3).sig
+	@echo "$$(notdir $$@)"
+	@$$(call layout_env,$(2),$(6),$(7),$(8)) $$(call scene_env,$(2),$$(call macro_libs,$(6)) $(9)) \
+	$$(call run_layout,flow/$(3).tcl,$(1)/$(3).log)
+	@cat $(1)/$(5)_record.txt
+endef
+
+# $(call backend,LEVEL,DIR,DESIGN,MACROS,MORE_LEFS,SLOW_MORE_LIBS,FAST_MORE_LIBS,MORE_GDS)
+define backend
+cts-$(1): $(2)/4_cts.odb
+groute-$(1): $(2)/5_1_grt.odb
+route-$(1): $(2)/6_final.odb $(2)/route.png
+gds-$(1): $(2)/6_final.gds
+
+$(call layout_stage,$(2),$(3),cts,3_place,4_cts,$(4),$(5),$(6),$(7))
+$(call layout_stage,$(2),$(3),groute,4_cts,5_1_grt,$(4),$(5),$(6),$(7))
+$(call layout_stage,$(2),$(3),route,5_1_grt,5_2_route,$(4),$(5),$(6),$(7))
+$(call layout_stage,$(2),$(3),final,5_2_route,6_final,$(4),$(5),$(6),$(7))
+
+$(2)/route.png: $(2)/6_final.odb
+	@echo "$$(notdir $$@)"
+	@DEF_FILE=$(2)/6_final.def IMAGE=$$@ LEFS="$$(KIT_LEFS) $$(call macro_lefs,$(4)) $(5)" \
+	$$(call run_picture,flow/picture.tcl,$(2)/route_picture.log)
+
+$(2)/gds.sig: FORCE $(2)/6_final.odb $(8)
+	$$(call signature,$$@,$(2)/6_final.def flow/gds.py $(8),$$(TOOL_VERSIONS) $$(KIT_GDS))
+
+$(2)/6_final.gds: $(2)/gds.sig
+	@echo "$$(notdir $$@)"
+	@$$(call run_gds,$(2)/6_final.def,$$(KIT_LEFS) $$(call macro_lefs,$(4)) $(5),$$(KIT_GDS) $(8),fakeram.*|fakeregfile.*,$$@,$(2)/gds.log)
+endef
+
+# The kit's SRAM macros have no layout and stay empty cells in the GDS. The
+# top takes the engine from its timing views at each corner and its GDS.
+$(eval $(call backend,engine,$(ENGINE),nlf_engine,$(ENGINE_MACROS)))
 
 # TOP
 ENGINE_VIEW_LIBS = $(ENGINE)/nlf_engine_SS.lib
@@ -159,6 +215,8 @@ $(TOP)/place.png: $(TOP)/3_place.odb
 	@DEF_FILE=$(TOP)/3_place.def IMAGE=$@ LEFS="$(KIT_LEFS) $(call macro_lefs,$(TOP_MACROS)) $(ENGINE)/nlf_engine.lef" \
 	$(call run_picture,flow/picture.tcl,$(TOP)/picture.log)
 
+$(eval $(call backend,top,$(TOP),nlf_top,$(TOP_MACROS),$(ENGINE)/nlf_engine.lef,$(ENGINE)/nlf_engine_SS.lib,$(ENGINE)/nlf_engine_FF.lib,$(ENGINE)/6_final.gds))
+
 # FLOORPLAN CHECKS
 check-engine: $(ENGINE)/3_place.odb
 	python3 scripts/check_floorplan.py --design nlf_engine --def $(ENGINE)/3_place.def \
@@ -172,3 +230,5 @@ check: check-engine check-top
 
 clean-flow:
 	rm -rf $(ENGINE) $(TOP)
+include tools/checks.mk
+include flow/analysis.mk

@@ -47,20 +47,20 @@ set_output_delay {*}$ring_outside -min 0 [get_ports ring_out_*]
 # SCAN PORTS
 # Chains 0 to 37 shift on clk and chains 38 and 39 on ring_clk. The ports
 # carry data only in shift, which has its own mode, and chains 0 to 31 pass
-# straight through to the engines, whose budget already takes the period.
-# Here they keep a bound with no time outside.
+# straight through to the engines. Here they are taken as asynchronous and
+# keep only a bound of one period of their chain's clock.
 set core_scan_in {}
 set core_scan_out {}
 for {set chain 0} {$chain < 38} {incr chain} {
   lappend core_scan_in "scan_in\[$chain\]"
   lappend core_scan_out "scan_out\[$chain\]"
 }
-set ring_scan_in [get_ports {scan_in[38] scan_in[39]}]
-set ring_scan_out [get_ports {scan_out[38] scan_out[39]}]
-set_input_delay {*}$core_outside 0 [get_ports $core_scan_in]
-set_output_delay {*}$core_outside 0 [get_ports $core_scan_out]
-set_input_delay {*}$ring_outside 0 $ring_scan_in
-set_output_delay {*}$ring_outside 0 $ring_scan_out
+set_max_delay -ignore_clock_latency $period -from [get_ports $core_scan_in]
+set_max_delay -ignore_clock_latency $period -to [get_ports $core_scan_out]
+set_max_delay -ignore_clock_latency $ring_period -from [get_ports {scan_in[38] scan_in[39]}]
+set_max_delay -ignore_clock_latency $ring_period -to [get_ports {scan_out[38] scan_out[39]}]
+set_false_path -hold -from [get_ports scan_in*]
+set_false_path -hold -to [get_ports scan_out*]
 
 # RESETS
 # Both resets assert asynchronously at their two-stage synchronizers, whose

@@ -16,5 +16,9 @@ source flow/$design/pins.tcl
 # SCAN FLOPS
 source flow/scan_swap.tcl
 
+# PLACEMENT REGIONS
+# Groups are made after the swap, which replaces every flop instance.
+if {[file exists flow/$design/regions.tcl]} { source flow/$design/regions.tcl }
+
 write_db $out_dir/2_floorplan.odb
 write_def $out_dir/2_floorplan.def

@@ -16,7 +16,9 @@ set core_left [expr {double([$core xMin]) / $dbu}]
 set core_bottom [expr {double([$core yMin]) / $dbu}]
 set core_top [expr {double([$core yMax]) / $dbu}]
 set sram_height [expr {double([$sram getHeight]) / $dbu}]
-set sram_y [expr {$core_bottom + floor(($core_top - $sram_height - $core_bottom) / $row_height) * $row_height}]
+# The SRAM pins are on M4 at whole track pitches from the macro origin, so the
+# row stands on the M4 track grid rather than on a row boundary.
+set sram_y [expr {floor(($core_top - $sram_height) / $m4_pitch) * $m4_pitch}]
 set x [expr {$core_left + $sram_pair_gap}]
 foreach {left right} $srams {
   set x [expr {$core_left + ceil(($x - $core_left) / $site_width) * $site_width}]

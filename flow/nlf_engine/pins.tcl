@@ -6,7 +6,8 @@ set die [$block getDieArea]
 set die_width [expr {double([$die xMax]) / $dbu}]
 set inner_end $die_width
 
-place_pin -pin_name clk -layer [lindex $pin_layers end] -location [list [expr {$inner_end - $clock_inset}] 0] -pin_size {0.024 0.192}
+place_pin -pin_name clk -layer [lindex $pin_layers end] -location [list [expr {$inner_end - $clock_inset}] 0] \
+  -force_to_die_boundary
 
 set weight_names {}
 set other_names {}

@@ -11,6 +11,7 @@ set sram_pairs 5
 set sram_channel 6.48          ;# between the pin edges of a mirrored pair
 set sram_pair_gap 0.54         ;# between the backs of neighbouring pairs
 set sram_orientations {MY R0}  ;# left and right macro of a pair
+set m4_pitch 0.048             ;# M4 tracks, from the die origin
 
 # TAPS
 set tap_cell TAPCELL_ASAP7_75t_R
@@ -19,7 +20,7 @@ set macro_halo 1.0             ;# rows cut around each macro
 
 # PINS
 set pin_edge bottom            ;# faces the spine
-set pin_layers {M3 M5}         ;# vertical layers on a horizontal edge
+set pin_layers {M3}            ;# one layer, so mirrored copies keep their pins on tracks
 set weight_pins {wt_*}
 set weight_span 60.0           ;# weight pins in this stretch at the inner end
 set clock_inset 1.0            ;# clock pin from the inner corner
@@ -37,3 +38,20 @@ set max_routing_layer M6
 set place_density 0.66
 set scan_chains {clk 8}        ;# clock and chain count
 set max_chain_length 2000
+
+# CLOCK TREE
+set sram_masters {fakeram_256x64}
+set sram_clock_pin clk
+set clock_wire_layer M5
+set clock_buffers {BUFx12f_ASAP7_75t_SL}
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_skew 40              ;# ps, against a limit of 60
+set gate_fanout 400            ;# flops for each copy of a clock gate
+set sram_clock_lag 5           ;# ps, SRAM clock after its leaf's flops
+set hold_margin 5              ;# ps, for flat timing at the top
+
+# ROUTE AND FILL
+set route_adjustment 0.25      ;# global route capacity held back on every layer
+set route_time_limit 3600      ;# s, detailed route stops there with what is left
+set filler_cells {DECAPx* FILLER*} ;# every threshold voltage, to match each row
+set physical_cells {TAPCELL* DECAPx* FILLER*}

@@ -4,9 +4,8 @@ set dbu [$block getDbUnitsPerMicron]
 
 # OUTLINE
 # The die follows the engine abstract: the west strip, two engines and the
-# channel, and the east strip across; two engines and the spine up. The
-# margins and the spine are whole sites and rows, so the core edges fall on
-# the engines' edges.
+# channel, and the east strip across. The margins are whole sites and rows, so
+# the core edges fall on the engines' edges.
 set site_width 0.054
 set row_height 0.270
 set engine [$db findMaster $engine_master]
@@ -14,13 +13,20 @@ set engine_width [expr {double([$engine getWidth]) / $dbu}]
 set engine_height [expr {double([$engine getHeight]) / $dbu}]
 set margin_x [expr {ceil($die_margin / $site_width) * $site_width}]
 set margin_y [expr {ceil($die_margin / $row_height) * $row_height}]
-set spine_height [expr {ceil($spine_height / $row_height) * $row_height}]
 set core_width [expr {$west_strip + 2 * $engine_width + $channel_width + $east_strip}]
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {2 * $engine_height + $spine_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]
+
+# The spine takes all the height that the outline's aspect leaves beside the
+# two engine rows. It carries the weight read bus, the four station copies and
+# the engine port buses, which need routing room far more than the few cells
+# there need rows.
+set spine_height [expr {$die_width / $die_aspect - 2 * $margin_y - 2 * $engine_height}]
+set spine_height [expr {round($spine_height / $row_height) * $row_height}]
+set core_height [expr {2 * $engine_height + $spine_height}]
 set die_height [expr {$core_height + 2 * $margin_y}]
-puts [format "outline: engine %.2f x %.2f um, die %.2f x %.2f um" $engine_width $engine_height $die_width $die_height]
+puts [format "outline: engine %.2f x %.2f um, spine %.2f um, die %.2f x %.2f um (%.2f:1)" \
+  $engine_width $engine_height $spine_height $die_width $die_height [expr {$die_width / $die_height}]]
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \

@@ -6,6 +6,8 @@ proc instances_of {block master_name} {
   lmap entry [lsort -dictionary -index 0 $found] { lindex $entry 1 }
 }
 
+# The SRAM pins are on M4 at whole track pitches from the macro origin, so
+# every SRAM stands on the M4 track grid.
 proc on_grid {value origin step} {
   expr {$origin + ceil(($value - $origin) / $step) * $step}
 }
@@ -13,13 +15,20 @@ proc on_grid {value origin step} {
 # ENGINES
 # Engine Q filters quadrant Q (0 top left, 1 top right, 2 bottom left,
 # 3 bottom right). The orientations turn every spine-facing edge to the spine
-# and every clock pin to the channel.
+# and every clock pin to the channel. The engine pins lie on the engine's own
+# M3 tracks, so each engine moves right by less than a track to put them on
+# the top's tracks, which a mirrored engine needs from another origin. The
+# channels are measured between the placed engines.
 foreach inst [instances_of $block $engine_master] {
   regexp {([0-3])$} [$inst getName] -> quadrant
-  set x [expr {$quadrant % 2 ? $channel_right : $west_edge}]
+  set orientation [lindex $engine_orientations $quadrant]
+  set origin [expr {$orientation in {MY R180} ? 2 * $m3_offset - $engine_width : 0.0}]
+  set x [on_grid [expr {$quadrant % 2 ? $channel_right : $west_edge}] $origin $m3_pitch]
   set y [expr {$quadrant < 2 ? $spine_top : $margin_y}]
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation [lindex $engine_orientations $quadrant] -exact
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
   $inst setPlacementStatus FIRM
+  if {$quadrant == 0} { set channel_left [expr {$x + $engine_width}] }
+  if {$quadrant == 1} { set channel_right $x }
 }
 
 # WEIGHT SETS
@@ -28,7 +37,7 @@ foreach inst [instances_of $block $engine_master] {
 set weight [$db findMaster $weight_master]
 set weight_width [expr {double([$weight getWidth]) / $dbu}]
 set weight_height [expr {double([$weight getHeight]) / $dbu}]
-set y [on_grid [expr {$spine_bottom + ($spine_height - $weight_height) / 2}] $margin_y $row_height]
+set y [on_grid [expr {$spine_bottom + ($spine_height - $weight_height) / 2}] 0 $m4_pitch]
 set x [expr {$west_edge + $macro_halo}]
 foreach {left right} [instances_of $block $weight_master] {
   set x [on_grid $x $margin_x $site_width]
@@ -48,14 +57,14 @@ set x [expr {$margin_x + $macro_halo}]
 set y [expr {$margin_y + $macro_halo}]
 foreach inst [instances_of $block $line_master] {
   set x [on_grid $x $margin_x $site_width]
-  place_macro -macro_name [$inst getName] -location [list $x [on_grid $y $margin_y $row_height]] -orientation $line_orientation -exact
+  place_macro -macro_name [$inst getName] -location [list $x [on_grid $y 0 $m4_pitch]] -orientation $line_orientation -exact
   set x [expr {$x + $line_width + $line_channel}]
 }
 
 # LEFT-HALO STORE
 # Above the line store, pins east, beside the distributor.
 set x [on_grid [expr {$margin_x + $macro_halo}] $margin_x $site_width]
-set y [on_grid [expr {$margin_y + $line_height + 3 * $macro_halo}] $margin_y $row_height]
+set y [on_grid [expr {$margin_y + $line_height + 3 * $macro_halo}] 0 $m4_pitch]
 foreach inst [instances_of $block $halo_master] {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $line_orientation -exact
 }

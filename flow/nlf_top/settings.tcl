@@ -2,23 +2,26 @@
 set die_margin 5.0             ;# die edge to the strips, engines and core
 set west_strip 80.0
 set east_strip 15.0
-set spine_height 50.0
+set die_aspect 1.6             ;# width over height; the spine takes up the rest
 set channel_width 12.0         ;# between west and east engines, placement blocked
 set site asap7sc7p5t
 
 # ENGINES
 set engine_master nlf_engine
 set engine_orientations {R0 MY MX R180}   ;# quadrants 0 to 3, all facing the spine
+set m3_pitch 0.036             ;# M3 tracks, which hold the engine pins
+set m3_offset 0.009
 
 # MACROS
 set weight_master fakeram7_64x256
-set weight_channel 6.48        ;# between the pin edges of a mirrored pair
+set weight_channel 19.44       ;# between the pin edges of a mirrored pair, for 1,042 pins
 set weight_orientations {MY R0}
 set line_master fakeram7_2048x39
 set line_orientation MY        ;# pins face east
 set line_channel 6.48
 set halo_master fakeregfile_128x64
 set macro_halo 1.0
+set m4_pitch 0.048             ;# M4 tracks, from the die origin
 
 # TAPS
 set tap_cell TAPCELL_ASAP7_75t_R
@@ -28,6 +31,7 @@ set tap_distance 25
 set ring_pins {ring_*}         ;# north edge, over the west strip
 set west_pins {west_*}
 set east_pins {east_*}
+set port_band_width 4.0        ;# west and east port registers next to their pins
 set horizontal_pin_layer M4
 set vertical_pin_layer M5
 
@@ -46,3 +50,21 @@ set max_routing_layer M7
 set place_density 0.60
 set scan_chains {clk 6 ring_clk 2}
 set max_chain_length 2000
+
+# CLOCK TREE
+# The engines are sinks with their own insertion from their timing views.
+set sram_masters {fakeram7_64x256 fakeram7_2048x39 fakeregfile_128x64}
+set sram_clock_pin {clk rclk wclk}
+set clock_wire_layer M5
+set clock_buffers {BUFx12f_ASAP7_75t_SL}
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_skew 40              ;# ps, among the top's own sinks
+set gate_fanout 400            ;# flops for each copy of a clock gate
+set sram_clock_lag 5           ;# ps, SRAM clock after its leaf's flops
+set hold_margin 5              ;# ps
+
+# ROUTE AND FILL
+set route_adjustment 0.25      ;# global route capacity held back on every layer
+set route_time_limit 5400      ;# s, detailed route stops there with what is left
+set filler_cells {DECAPx* FILLER*} ;# every threshold voltage, to match each row
+set physical_cells {TAPCELL* DECAPx* FILLER*}

@@ -1,0 +1,207 @@
+source $::env(SETTINGS)
+source flow/load.tcl
+set design $::env(DESIGN)
+set out_dir $::env(OUT_DIR)
+
+read_db $out_dir/3_place.odb
+source flow/scenes.tcl
+source $::env(KIT)/setRC.tcl
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+set_dont_use $::env(DONT_USE)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# SRAM CLOCK PINS
+# The SRAM clock pins are taken off the clock while the tree is built and
+# hung on its register leaves afterwards. Left on, they get a shallow macro
+# tree of their own and are clocked far ahead of the flops that they talk to.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $sram_masters} continue
+  foreach pin $sram_clock_pin {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    lappend sram_clocks [list $iterm [$iterm getNet]]
+    $iterm disconnect
+  }
+}
+puts "sram clock pins off the tree: [llength $sram_clocks]"
+
+# CLOCK GATE COPIES
+# A gate with many flops is copied, one copy for each patch of about
+# gate_fanout flops, so that every copy stands near the leaves of the tree. A
+# single gate sits near the root, where its enable, which comes from the reset
+# port, has far less than the port budget. The gates are also taken in SLVT,
+# whose setup to the clock edge is about half the RVT gate's (34 against 60 ps
+# at SS).
+set copies_made 0
+set gated_nets {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set fast [[ord::get_db] findMaster [regsub {_R$} [[$inst getMaster] getName] _SL]]
+  if {$fast ne "NULL"} { $inst swapMaster $fast }
+  set sinks {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    lappend sinks [list $x $y $iterm]
+  }
+  set copies [expr {int(ceil([llength $sinks] / double($gate_fanout)))}]
+  if {$copies < 2} continue
+  set columns [expr {int(ceil(sqrt($copies)))}]
+  set rows [expr {int(ceil(double($copies) / $columns))}]
+  set groups {}
+  set sinks [lsort -integer -index 0 $sinks]
+  for {set column 0} {$column < $columns} {incr column} {
+    set strip [lrange $sinks [expr {$column * [llength $sinks] / $columns}] [expr {($column + 1) * [llength $sinks] / $columns - 1}]]
+    set strip [lsort -integer -index 1 $strip]
+    for {set row 0} {$row < $rows} {incr row} {
+      lappend groups [lrange $strip [expr {$row * [llength $strip] / $rows}] [expr {($row + 1) * [llength $strip] / $rows - 1}]]
+    }
+  }
+  foreach group [lrange $groups 1 end] {
+    incr copies_made
+    set gate [odb::dbInst_create $block [$inst getMaster] [$inst getName]_$copies_made]
+    foreach pin {CLK ENA SE} { [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet] }
+    set net [odb::dbNet_create $block [$inst getName]_$copies_made]
+    [$gate findITerm GCLK] connect $net
+    dict lappend gated_nets [[$inst findITerm GCLK] getNet] $net
+    set sum_x 0
+    set sum_y 0
+    foreach sink $group {
+      lassign $sink x y iterm
+      $iterm disconnect
+      $iterm connect $net
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $gate setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $gate setPlacementStatus PLACED
+  }
+}
+global_connect
+detailed_placement
+puts "clock gate copies: $copies_made"
+
+# CLOCK TREE
+# Clock wires are estimated on M5, where the tree will be routed, in place of
+# the kit's far more resistive average.
+set_wire_rc -clock -layer $clock_wire_layer
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_skew
+
+# TIMING WITH THE TREE
+# The constraints are read again, so that the port budgets count from the
+# registers' mean clock arrival.
+set ::clock_tree_built 1
+read_modes
+estimate_parasitics -placement
+
+# SRAMS ON THE REGISTER TREE
+# Each SRAM gets a buffer of its own at its clock pin. It is driven from the
+# net above the leaf buffer nearest to the pin, or from a net further up where
+# the wire to the pin would make the SRAM late against that leaf's flops. Only
+# buffers are followed down from the net that the SRAM had, or from the copies
+# of its clock gate, so the leaf has the same gating and polarity.
+proc tree_leaves {root} {
+  set leaves {}
+  set nets [list $root]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    set registers {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {[string match BUF* [$master getName]]} {
+        set output [[$iterm getInst] findITerm Y]
+        if {[$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+      } elseif {[string match SDF* [$master getName]]} {
+        lappend registers $iterm
+      }
+    }
+    if {[llength $registers]} { lappend leaves [list $net [lindex $registers 0]] }
+  }
+  return $leaves
+}
+
+proc late_arrival {iterm} {
+  set vertex [lindex [[sta::db_to_sta_pin $iterm] vertices] 0]
+  expr {[[sta::vertex_worst_arrival_path $vertex max] arrival] * 1e12}
+}
+
+set count 0
+foreach entry $sram_clocks {
+  lassign $entry iterm root
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set roots [concat $root [expr {[dict exists $gated_nets $root] ? [dict get $gated_nets $root] : {}}]]
+  set leaves {}
+  foreach net $roots { lappend leaves {*}[tree_leaves $net] }
+  set best_distance 1e30
+  foreach leaf $leaves {
+    lassign $leaf net register
+    lassign [[$net getFirstOutput] getAvgXY] found x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best_distance} {
+      set best_leaf $net
+      set best_register $register
+      set best_distance $distance
+    }
+  }
+  set target [late_arrival $best_register]
+  set leaf_buffer [[$best_leaf getFirstOutput] getInst]
+  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] sram_clock_buffer_$count]
+  set net [odb::dbNet_create $block sram_clock_$count]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  set source [[$leaf_buffer findITerm A] getNet]
+  while 1 {
+    [$buffer findITerm A] connect $source
+    estimate_parasitics -placement
+    set arrival [late_arrival $iterm]
+    set driver [[$source getFirstOutput] getInst]
+    if {$arrival <= $target + $sram_clock_lag || $source in $roots || ![string match BUF* [[$driver getMaster] getName]]} break
+    [$buffer findITerm A] disconnect
+    set source [[$driver findITerm A] getNet]
+  }
+  puts [format "%s: from %s, %.1f ps against %.1f ps at its leaf's flops" \
+    [[$iterm getInst] getName] [$source getName] $arrival $target]
+  incr count
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+repair_clock_tree -max_skew $clock_skew
+
+# REPAIR
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -repair_tns 100
+
+# HOLD
+set before {}
+foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
+repair_timing -hold -hold_margin $hold_margin
+set hold_area 0.0
+set hold_cells 0
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]]} continue
+  set master [$inst getMaster]
+  set hold_area [expr {$hold_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  incr hold_cells
+}
+
+# DETAILED PLACEMENT
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+source flow/rename_clashes.tcl
+
+source flow/report.tcl
+report_stage 4_cts [list hold_cells $hold_cells hold_area_um2 [format %.1f $hold_area]]
+
+write_db $out_dir/4_cts.odb
+write_def $out_dir/4_cts.def
