@@ -1,0 +1,184 @@
+Izoard-NLF timing across levels
+===============================
+
+Izoard-NLF is built at two levels. The tile engine ``nlf_engine`` is hardened
+once and placed four times (``u_engine0`` to ``u_engine3`` in R0, MY, MX and
+R180), and the top ``nlf_top`` holds the rest. Each level is closed on its own,
+the top with the engine's timing views, and each engine port carries a budget
+of the core period (740.7 ps): 40% inside the engine (296.3 ps) and 60% at the
+top (444.4 ps), counted from the mean clock arrival at the engine's flops
+(Izoard-NLF specification, Budgets). This note checks that the two levels hold
+together. We time the chip flat with both netlists and both sets of
+parasitics, list the clock arrival at every sink, and split each engine port's
+period between the levels.
+
+Flat timing
+-----------
+
+``scripts/flat_timing.tcl`` reads the engine's routed netlist once and the top's
+netlist, links ``nlf_top`` with the hierarchy kept, and reads the top's SPEF and
+then the engine's SPEF once for each instance (``read_spef -path``). The four
+engines therefore share one netlist and one extraction, as the hand-off does.
+The top's constraints are read as they are, with the tree built, so the port
+budgets in them count from the mean arrival over the flops of both levels.
+Each session loads one corner only:
+
+- ``func`` and ``shift`` at SS (0.63 V, 100 C), setup and hold,
+- ``func`` and ``shift`` at FF, hold.
+
+The run stops on a missing file, and on any driven net that is left without
+parasitics, other than nets of tie cells. Every path with less than 200 ps of
+slack is sorted by its start and end point: inside one engine, inside the top,
+or across the engine border. For each engine port group the worst path through
+its pins is written with its slack and the arrival at the border, which is
+taken at the engine's own first pin of the border net.
+
+Before the top has a clock tree, the run can still be made on the placed top
+(``TOP_STAGE=3_place``). The top's clock is then ideal, and each engine gets a
+clock of the same waveform at its tree root with a 25 ps slew, which is what
+the engine's own constraints give its clock pin. Border paths of such a run
+show the engines' insertion as skew and say little. The clock arrival table
+refuses such a run.
+
+Results
+~~~~~~~
+
+The figures below are from the top after clock tree synthesis (``4_cts``),
+with its wires estimated from the placement, against the routed and extracted
+engine. They will move once the top is routed and extracted.
+
+=============  ==========  ===========  ===========  ===========  ==========  ==========
+scene          check       flat WNS     in engines   in the top   border      by level
+=============  ==========  ===========  ===========  ===========  ==========  ==========
+func SS        setup       13.5         13.5         31.4         45.0        13.5, 31.4
+func SS        hold        22.6         22.6         29.5         51.5        15.2, 29.5
+func FF        hold        -11.4        3.7          -11.4        15.5        3.7, 5.2
+shift SS       setup       2688.0       over 200     over 200     over 200    3342.6, 2770.0
+shift SS       hold        22.6         22.6         29.5         51.5        15.2, 29.5
+shift FF       hold        -11.4        3.7          -11.4        15.5        3.7, 5.2
+=============  ==========  ===========  ===========  ===========  ==========  ==========
+
+All figures are in ps. The last column gives the engine's own routed slack and
+the top's slack at ``4_cts``, in that order, from each level's stage record. No
+setup or hold path fails flat except the FF hold at the top's west input.
+
+- Inside the engines, flat setup equals the engine's own (13.5 ps). Hold inside
+  the engines is 22.6 ps at SS against 15.2 ps alone, because the engine's worst
+  hold alone is on a port path with the 20 ps hold budget, which flat timing
+  replaces by the real top driver.
+- The top's west input misses hold at FF by 11.4 ps (``west_data[94]`` into
+  ``u_in_dist.port_data``), where the top alone has 5.2 ps. The path and its
+  delays are the same. Its input delay counts from the register nearest the
+  mean clock arrival, and the mean is taken over every register that the
+  session sees. Alone, the top takes a top flop at 228.3 ps at FF as its
+  reference, and flat, with the engines' flops in the mean, an engine flop at
+  211.7 ps. The 16.6 ps difference is one of reference, not of the layout, but
+  a flat sign-off of the chip would see it.
+- The worst border setup path is ``qw_data[54]`` into ``u_engine3`` (45.0 ps):
+  the input distributor's quadrant register in the west strip, five ``BUFx2``
+  repeaters across the spine (about 340 ps), and the engine's input buffer and
+  one hold buffer. The worst border hold path is ``fo_data[9]`` out of
+  ``u_engine1`` into the output merger (51.5 ps at SS, 15.5 ps at FF).
+
+Clock arrival
+-------------
+
+``scripts/flat_timing.tcl`` writes, for the ``func`` run at each corner, the
+early and late arrival of the rising clock edge at every flop and SRAM clock pin
+of ``clk``, and at the input of each engine's tree root, which stands for the
+engine clock pin. The SRAMs are the 40 ``fakeram_256x64`` in the engines, reached
+through each engine's own tree, and the eight macros of the top, of which the
+left-halo register file has two clock pins (``rclk`` and ``wclk``), so 49 pins.
+Clock gate cells are not sinks. ``scripts/clock_arrival.py`` turns the arrivals
+into the tables below and exits with 1 when a limit is missed.
+
+All figures are late arrivals, with the 5% derate, in ps. Insertion is the
+largest arrival at any flop or SRAM clock pin (limit 650 ps). Skew is the spread
+of the arrivals among the flops and SRAMs of one engine (limit 60 ps) or among
+all of them at both levels (limit 120 ps).
+
+.. include:: clock_arrival.rst
+
+Insertion meets the limit at both corners, and every engine has 33 ps of skew
+at SS. Across the levels the skew is 237.5 ps at SS and 140.9 ps at FF, over
+the 120 ps limit. The cause is one branch of the top. The input distributor's
+original clock gate ``u_in_dist.u_gate.u_gate`` drives one tree root and the
+five buffers that carry the clock to the west-strip SRAMs (the three line-store
+macros and both pins of the left-halo register file). Their wires put 39.8 fF
+on the gate's ``ICGx1`` output, whose slew is then 442.8 ps and whose delay is
+167 ps. Exactly the 309 sinks behind this gate (304 flops of the line store, the
+row buffer and the quadrant registers, and the five SRAM pins) arrive between
+552 and 594 ps at SS. Without them, all other sinks of both levels lie between
+356.6 and 416.5 ps at SS (59.9 ps) and between 229.3 and 273.6 ps at FF
+(44.2 ps). The SRAM buffers must hang on a leaf of the tree below the gate, or
+the gate's output must be buffered, before the top is routed.
+
+Engine port budgets
+-------------------
+
+``scripts/port_timing.tcl`` times the routed engine alone at SS with its own
+constraints and gives, for each port group, the worst slack of the paths from
+its pins to the first registers (inputs) or from the last registers to its pins
+(outputs). The engine's use of the period is its share less that slack.
+``scripts/port_budgets.py`` adds the top's use from the flat run: for an input,
+the border arrival less the engine's mean clock arrival, and for an output, the
+period plus that mean less the border arrival and the flat slack. Both figures
+are for the worst of the four engines at SS. The two uses and the flat slack
+need not add up to the period exactly, because the flat path gets the clock
+reconvergence credit, and because the engine's own run drives each input from
+a ``BUFx2`` driving cell rather than from the top's repeaters. The last column
+is the engine's own hold slack at the port, against its 20 ps hold budget. The
+scan ports are taken in ``shift`` (10 ns, so 4,000 ps in the engine and
+6,000 ps at the top), and all other groups in ``func``.
+
+.. include:: port_budgets.rst
+
+Every group stays inside the engine's share, and the largest use is 241.6 ps
+(``fo_req_beat``). The top exceeds its 444.4 ps on ``qw_data``, ``qw_addr``,
+``qw_buffer`` and ``qw_rows`` (up to 556.5 ps), because the quadrant registers
+of the input distributor stand in the west strip, far from ``u_engine1`` and
+``u_engine3``. Those paths still meet setup flat (45.0 ps at worst), since the
+engines use 55 to 122 ps less than their share on the same groups. The scan
+groups pass from the chip's pins straight to the engines, so the top's use
+there includes the 6,000 ps that the top's shift constraints leave outside the
+chip.
+
+Running it
+----------
+
+The targets are in ``flow/analysis.mk``. ``make analysis`` times the chip flat
+in all four scenes, times the engine's ports, and rewrites
+``doc/clock_arrival.rst`` and ``doc/port_budgets.rst``. The clock table is
+written even when a limit is missed, but the target then fails, so ``make -k``
+is needed to reach the port table as well. ``TOP_STAGE`` names the top's
+stage (``6_final`` by default). For ``4_cts`` and ``5_1_grt`` the top's
+netlist and estimated SPEF are first written from the stage's database by
+``scripts/stage_netlist.tcl``. Results go to ``build/analysis``.
+
+Each script was seen to fail on a bad input:
+
+==============================  ===============================================================
+script                          bad input and result
+==============================  ===============================================================
+``flat_timing.tcl``             engine SPEF missing: stops before reading anything
+``flat_timing.tcl``             the engine's SPEF given as the top's: 14,646 driven nets
+                                without parasitics, stops
+``port_timing.tcl``             SPEF missing: stops
+``clock_arrival.py``            a run on the placed top without a tree: refused
+``clock_arrival.py``            one weight SRAM removed from the arrivals: 48 SRAM pins, stops
+``clock_arrival.py``            the arrivals at ``4_cts``: skew across levels over the limit,
+                                exits with 1
+``port_budgets.py``             the engine's shift port timing missing: stops
+==============================  ===============================================================
+
+Not covered
+-----------
+
+- The top is not yet routed, so its wires are estimated from the placement.
+  The figures will be taken again at ``6_final``.
+- ``ring_clk`` sinks are timed but are not in the clock table, whose limits are
+  for the core clock.
+- The SRAM views are typical only, with a 10% derate, so every figure that
+  rests on them (SRAM clock-to-output and setup, and the SRAM rows of the clock
+  table through their pin loads) is an estimate.
+- TT is not timed here.
