@@ -232,3 +232,7 @@ clean-flow:
 	rm -rf $(ENGINE) $(TOP)
 include tools/checks.mk
 include flow/analysis.mk
+
+# LEF LISTS FOR SCRIPTS THAT READ A LEVEL'S DEF
+print-engine-lefs:
+	@echo $(KIT_LEFS) $(call macro_lefs,$(ENGINE_MACROS))
