@@ -236,3 +236,4 @@ include flow/analysis.mk
 # LEF LISTS FOR SCRIPTS THAT READ A LEVEL'S DEF
 print-engine-lefs:
 	@echo $(KIT_LEFS) $(call macro_lefs,$(ENGINE_MACROS))
+include tools/eq.mk

@@ -99,3 +99,78 @@ The script runs the top-level testbench in the simulator's four-state mode with
 every valid beat, so the script counts those reports and prints the first of them.
 Note that the two-state runs of sign-off cannot see an unknown, because every bit
 starts at 0 or 1 there.
+
+Equivalence
+-----------
+
+We prove the last netlist of the layout flow at each level equal to the RTL. The
+engine is checked as routed, with its scan chains, clock tree, hold buffers and
+resized cells. The top is checked at the latest layout stage on disk, with the
+four engines as black boxes that are compared at their pins. The SRAM macros are
+compared at their pins at both levels.
+
+The reference is the RTL elaborated without optimisation. A second synthesis
+run in ``build/eq`` writes the inner stages of the flow's synthesis, which guide
+the search but are not trusted by the checker. Its netlist is the same, byte for
+byte, as the one the flow placed. Registers are not paired by name. Each power-up
+state of the netlist must behave as some power-up state of the RTL, and every
+output and macro pin must then agree on every cycle.
+
+=========  ===========================  =============  ========================  ============  ======
+level      netlist                      clocks         start                     run time      result
+=========  ===========================  =============  ========================  ============  ======
+engine     routed (``6_final.v``)       ``clk``        two cycles of ``rst_n``   542 s         equal
+top        placed (``3_place``)         ``clk``,       any power-up state        24 s          equal
+                                        ``ring_clk``
+=========  ===========================  =============  ========================  ============  ======
+
+Run times are wall-clock times with 4 threads on a shared machine.
+
+The clock tree builder copies the clock gates (8 become 28 at the top after
+global routing, and the engine's 2 become 14). The engine proof closes
+with its reset. The top after the clock tree does not close yet: it ended
+without an answer after 830 s from any power-up state, and after 1,470 s from
+both resets held for 8 cycles. ``eq-top`` therefore fails on ``5_1_grt`` today.
+
+What is held and left out
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``scan_en`` is held at 0 on both sides, so the stitched chains and the test
+  enables of the clock gates stay closed. Shift mode is covered by the scan
+  shift check above.
+- ``scan_out`` is removed from the reference and from a copy of the netlist. The
+  RTL ties the top's own chains to 0 and the layout stitches them, so the two
+  cannot agree there. The engines' ``scan_out`` pins go with it at the top.
+- Taps, decaps and fill are dropped from the copy. They have no connections and
+  no Liberty model.
+- At the top, pulses on clocks and resets and the crossings between ``clk`` and
+  ``ring_clk`` are not checked, because the checker's guard against them is
+  turned off for a design with two clocks. The crossings are listed in
+  ``doc/crossings.rst``.
+- The engine proof starts from a synchronous reset held for two cycles, which
+  lets each clock gate, whose latch powers up unknown, pass a reset edge to its
+  flops. The interface asks for a far longer reset (100 ns).
+- Registers that no output or macro pin depends on have no partner and are not
+  compared. The engine RTL has 83 such register bits, which synthesis removed.
+
+A run that ends without an answer, or is stopped by its time budget
+(``EQ_WALL``, 3600 s), fails like a difference. Only a proof passes.
+
+Targets
+~~~~~~~
+
+``make eq`` runs both levels, and ``eq-engine`` and ``eq-top`` run one each.
+``TOP_EQ_STAGE`` and ``ENGINE_EQ_STAGE`` choose the layout stage, for example
+``TOP_EQ_STAGE=6_final`` once the top is routed. A stage before ``6_final`` is
+written from its database into ``build/eq/netlists``.
+
+``make eq-fault`` runs the same checks on a copy of each netlist in which the
+first ``XOR2x2`` is replaced by an ``XNOR2x2``, and passes only when the checker
+finds the difference.
+
+=========  ======================================  ============  ================
+level      changed cell                            run time      result
+=========  ======================================  ============  ================
+engine     ``_36778_`` (``XOR2x2_ASAP7_75t_SL``)   178 s         not equal (1)
+top        ``_46252_`` (``XOR2x2_ASAP7_75t_R``)    131 s         not equal (1)
+=========  ======================================  ============  ================
