@@ -19,7 +19,7 @@ check-weight-path: $(WEIGHT_TOP_NETLIST) $(WEIGHT_ENGINE_NETLIST)
 # HOLD BUFFERS AND SLVT
 # The router names every buffer that hold repair inserts hold<N>.
 HOLD_BUFFER_NAME := hold[0-9]+
-HOLD_STAGE ?= 3_place
+HOLD_STAGE ?= 6_final
 ENGINE_HOLD_DEF ?= $(ENGINE)/$(HOLD_STAGE).def
 TOP_HOLD_DEF ?= $(TOP)/$(HOLD_STAGE).def
 
@@ -36,7 +36,7 @@ check-hold-slvt-top: $(TOP)/$(HOLD_STAGE).odb
 # SCAN SHIFT SIMULATION
 # Cell models come from the slow Liberty at run time. The clock gate, which
 # Liberty describes by a state table, and the SRAMs take the bench's models.
-SCAN_STAGE ?= 3_place
+SCAN_STAGE ?= 6_final
 ENGINE_SCAN_NETLIST ?= $(CHECKS)/nlf_engine/$(SCAN_STAGE).v
 TOP_SCAN_NETLIST ?= $(CHECKS)/nlf_top/$(SCAN_STAGE).v
 SCAN_MODELS = $(CHECKS)/cells.v tb/models/ICGx1_ASAP7_75t_R.sv $(foreach macro,$(ENGINE_MACROS) $(TOP_MACROS),tb/models/$(macro).sv)
