@@ -237,3 +237,6 @@ include flow/analysis.mk
 print-engine-lefs:
 	@echo $(KIT_LEFS) $(call macro_lefs,$(ENGINE_MACROS))
 include tools/eq.mk
+
+print-top-lefs:
+	@echo $(KIT_LEFS) $(call macro_lefs,$(TOP_MACROS)) $(ENGINE)/nlf_engine.lef

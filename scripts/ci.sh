@@ -1,8 +1,10 @@
 #!/bin/bash
-# Runs every check that a landing must pass; a listed miss stays open, not failed.
+# Runs every check that a landing must pass. A project check whose key stands in
+# signoff/pending stays open; sign-off reads that list itself.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
+rm -f build/ci/summary.txt
 status=0
 
 step() {
@@ -11,13 +13,17 @@ step() {
   echo "=== $name"
   if "$@" > build/ci/$name.log 2>&1; then
     tail -3 build/ci/$name.log
-    echo "=== $name: pass"
-  else
-    tail -30 build/ci/$name.log
-    echo "=== $name: FAIL"
-    status=1
-    return 1
+    echo "=== $name: pass" | tee -a build/ci/summary.txt
+    return 0
   fi
+  tail -30 build/ci/$name.log
+  if grep -q "^$name[[:space:]]" signoff/pending; then
+    echo "=== $name: open, listed in signoff/pending" | tee -a build/ci/summary.txt
+    return 0
+  fi
+  echo "=== $name: FAIL" | tee -a build/ci/summary.txt
+  status=1
+  return 1
 }
 
 # SPECIFICATION AND MODEL
@@ -32,22 +38,34 @@ top_function=$!
 step engine_function signoff run signoff/nlf_engine.toml --only lock,design,bench,mutants --out build/ci/engine_function &
 engine_function=$!
 
-# FLOW AT FULL SIZE
-# The engine goes through detailed routing and GDS; the top as far as it has
-# been taken, and its views of the engine come from the routed engine.
-step flow make route-engine gds-engine views-engine place-top
+# ENGINE THROUGH DETAILED ROUTING
+step engine_flow make route-engine gds-engine views-engine
+step engine_early signoff run signoff/nlf_engine.toml --early build/flow/nlf_engine/3_place.def --out build/ci/engine_early
 step engine_layout env DEF=build/flow/nlf_engine/6_final.def RESULT=build/ci/engine_layout.txt \
   LEFS="$(make -s print-engine-lefs)" openroad -no_init -no_splash -exit scripts/routed_gate.tcl
 step engine_gate python3 scripts/flow_gate.py --level nlf_engine \
   --record build/flow/nlf_engine/5_2_route_record.txt --record build/flow/nlf_engine/6_final_record.txt \
   --layout build/ci/engine_layout.txt
-step top_gate python3 scripts/flow_gate.py --level nlf_top --record build/flow/nlf_top/place_record.txt
-step engine_early signoff run signoff/nlf_engine.toml --early build/flow/nlf_engine/3_place.def --out build/ci/engine_early
+step engine_equivalence make eq-engine ENGINE_EQ_STAGE=6_final &
+engine_equivalence=$!
+
+# TOP THROUGH DETAILED ROUTING
+step top_flow make route-top gds-top
 step top_early signoff run signoff/nlf_top.toml --early build/flow/nlf_top/3_place.def --out build/ci/top_early
+step top_layout env DEF=build/flow/nlf_top/6_final.def RESULT=build/ci/top_layout.txt \
+  LEFS="$(make -s print-top-lefs)" openroad -no_init -no_splash -exit scripts/routed_gate.tcl
+step top_gate python3 scripts/flow_gate.py --level nlf_top \
+  --record build/flow/nlf_top/5_2_route_record.txt --record build/flow/nlf_top/6_final_record.txt \
+  --layout build/ci/top_layout.txt
+step top_equivalence make eq-top TOP_EQ_STAGE=6_final
+
+# FLOORPLAN, SCAN AND OWN TARGETS
 step floorplan make check
 step own_checks make own-checks
 
+wait $engine_equivalence || status=1
 wait $top_function || status=1
 wait $engine_function || status=1
-grep -h "=== .*: FAIL" build/ci/*.log 2> /dev/null || true
+echo "=== summary"
+cat build/ci/summary.txt
 exit $status
