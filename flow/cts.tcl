@@ -29,11 +29,11 @@ puts "sram clock pins off the tree: [llength $sram_clocks]"
 
 # CLOCK GATE COPIES
 # A gate with many flops is copied, one copy for each patch of about
-# gate_fanout flops, so that every copy stands near the leaves of the tree. A
-# single gate sits near the root, where its enable, which comes from the reset
-# port, has far less than the port budget. The gates are also taken in SLVT,
-# whose setup to the clock edge is about half the RVT gate's (34 against 60 ps
-# at SS).
+# gate_fanout flops, so that every copy stands near its flops and deep in the
+# tree. A single gate sits near the root, clocked well ahead of the flops, and
+# its enable then has that much less of the period. The gates are also taken
+# in SLVT, whose setup to the clock edge is about half the RVT gate's (34
+# against 60 ps at SS).
 set copies_made 0
 set gated_nets {}
 foreach inst [$block getInsts] {
@@ -97,11 +97,13 @@ read_modes
 estimate_parasitics -placement
 
 # SRAMS ON THE REGISTER TREE
-# Each SRAM gets a buffer of its own at its clock pin. It is driven from the
-# net above the leaf buffer nearest to the pin, or from a net further up where
-# the wire to the pin would make the SRAM late against that leaf's flops. Only
-# buffers are followed down from the net that the SRAM had, or from the copies
-# of its clock gate, so the leaf has the same gating and polarity.
+# Each SRAM gets a buffer of its own at its clock pin, driven from the net
+# above a leaf buffer near the pin, or from a net further up where the wire to
+# the pin would make the SRAM late against that leaf's flops. A tree net takes
+# one SRAM buffer at most, because a few long wires on one net slowed every
+# flop below it by 30 ps. Only buffers are followed down from the net that the
+# SRAM had, or from the copies of its clock gate, so the leaf has the same
+# gating and polarity.
 proc tree_leaves {root} {
   set leaves {}
   set nets [list $root]
@@ -124,48 +126,66 @@ proc tree_leaves {root} {
   return $leaves
 }
 
+proc driven_by_buffer {net} {
+  set driver [$net getFirstOutput]
+  expr {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]}
+}
+
 proc late_arrival {iterm} {
   set vertex [lindex [[sta::db_to_sta_pin $iterm] vertices] 0]
   expr {[[sta::vertex_worst_arrival_path $vertex max] arrival] * 1e12}
 }
 
 set count 0
+set hung {}
 foreach entry $sram_clocks {
   lassign $entry iterm root
   lassign [$iterm getAvgXY] found pin_x pin_y
   set roots [concat $root [expr {[dict exists $gated_nets $root] ? [dict get $gated_nets $root] : {}}]]
   set leaves {}
-  foreach net $roots { lappend leaves {*}[tree_leaves $net] }
-  set best_distance 1e30
-  foreach leaf $leaves {
-    lassign $leaf net register
-    lassign [[$net getFirstOutput] getAvgXY] found x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$distance < $best_distance} {
-      set best_leaf $net
-      set best_register $register
-      set best_distance $distance
+  foreach net $roots {
+    foreach leaf [tree_leaves $net] {
+      lassign $leaf net register
+      lassign [[$net getFirstOutput] getAvgXY] found x y
+      lappend leaves [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $net $register]
     }
   }
-  set target [late_arrival $best_register]
-  set leaf_buffer [[$best_leaf getFirstOutput] getInst]
-  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] sram_clock_buffer_$count]
+  set leaves [lsort -real -index 0 $leaves]
+
+  # The nearest leaf whose upper net has no SRAM yet; a leaf below a clock
+  # gate drives the SRAM's buffer itself, so the gate takes no more load.
+  lassign [lindex $leaves 0] distance leaf register
+  set source ""
+  foreach candidate $leaves {
+    lassign $candidate distance net flop
+    set upper [[[[$net getFirstOutput] getInst] findITerm A] getNet]
+    if {[driven_by_buffer $upper] && ![dict exists $hung $upper]} {
+      lassign $candidate distance leaf register
+      set source $upper
+      break
+    }
+  }
+  if {$source eq ""} { set source $leaf }
+  set target [late_arrival $register]
+
+  set buffer [odb::dbInst_create $block [[[$leaf getFirstOutput] getInst] getMaster] sram_clock_buffer_$count]
   set net [odb::dbNet_create $block sram_clock_$count]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
   $iterm connect $net
   $buffer setLocation $pin_x $pin_y
   $buffer setPlacementStatus PLACED
-  set source [[$leaf_buffer findITerm A] getNet]
   while 1 {
     [$buffer findITerm A] connect $source
     estimate_parasitics -placement
     set arrival [late_arrival $iterm]
-    set driver [[$source getFirstOutput] getInst]
-    if {$arrival <= $target + $sram_clock_lag || $source in $roots || ![string match BUF* [[$driver getMaster] getName]]} break
+    set upper [[[[$source getFirstOutput] getInst] findITerm A] getNet]
+    if {$arrival <= $target + $sram_clock_lag || $source in $roots || ![driven_by_buffer $upper]
+        || [dict exists $hung $upper]} break
     [$buffer findITerm A] disconnect
-    set source [[$driver findITerm A] getNet]
+    set source $upper
   }
+  dict set hung $source 1
   puts [format "%s: from %s, %.1f ps against %.1f ps at its leaf's flops" \
     [[$iterm getInst] getName] [$source getName] $arrival $target]
   incr count
@@ -178,7 +198,7 @@ repair_clock_tree -max_skew $clock_skew
 # REPAIR
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
 
 # HOLD
 set before {}

@@ -1,3 +1,4 @@
+import os
 import re
 import sys
 
@@ -10,7 +11,7 @@ technology = db.Technology()
 technology.load(tech)
 options = technology.load_layout_options
 lefdef = options.lefdef_config
-lefdef.lef_files = lefs.split()
+lefdef.lef_files = [os.path.abspath(path) for path in lefs.split()]
 lefdef.read_lef_with_def = False
 lefdef.macro_resolution_mode = 2
 layout = db.Layout()

@@ -17,10 +17,13 @@ set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route
 global_route -congestion_report_file $out_dir/5_1_congestion.rpt
 
 # REPAIR ON GLOBAL ROUTES
+# Limits are repaired only where the global routes break one. Run on every
+# net, the repair buffered 18,000 nets of the top for margin alone.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
-repair_timing -setup -repair_tns 100
+set limit_violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+if {$limit_violations > 0} { repair_design }
+repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
 set before {}
 foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
 repair_timing -hold -hold_margin $hold_margin
@@ -32,6 +35,9 @@ foreach inst [$block getInsts] {
   set hold_area [expr {$hold_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   incr hold_cells
 }
+
+# Hold buffers can lengthen paths that met, so setup is repaired once more.
+repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/5_1_congestion.rpt
 check_placement -verbose

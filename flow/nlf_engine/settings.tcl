@@ -37,6 +37,7 @@ set max_routing_layer M6
 # PLACEMENT
 set place_density 0.66
 set scan_chains {clk 8}        ;# clock and chain count
+set port_buffer_cell BUFx3_ASAP7_75t_SL
 set max_chain_length 2000
 
 # CLOCK TREE
@@ -48,6 +49,7 @@ set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_skew 40              ;# ps, against a limit of 60
 set gate_fanout 400            ;# flops for each copy of a clock gate
 set sram_clock_lag 5           ;# ps, SRAM clock after its leaf's flops
+set setup_margin 0             ;# ps
 set hold_margin 5              ;# ps, for flat timing at the top
 
 # ROUTE AND FILL

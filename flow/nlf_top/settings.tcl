@@ -61,6 +61,7 @@ set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_skew 40              ;# ps, among the top's own sinks
 set gate_fanout 400            ;# flops for each copy of a clock gate
 set sram_clock_lag 5           ;# ps, SRAM clock after its leaf's flops
+set setup_margin 20            ;# ps, extraction reads the spine about 30 ps slower than the global routes
 set hold_margin 5              ;# ps
 
 # ROUTE AND FILL
