@@ -23,7 +23,7 @@ R2    serious   A weight or lambda change lands on a block   Blocks are tagged o
                 block's compute.                             copy and ``params_valid``.
 R3    serious   A synchronous reset does not reach flops     The clock gate's enable is the functional   four-state simulation at the
                 behind a closed clock gate, leaving X.       enable or the domain's reset; the minimum   minimum reset length
-                                                             core reset covers sync, pipeline, gates.    (not run yet)
+                                                             core reset covers sync, pipeline, gates.    (``make check-reset-x``)
 R4    serious   The lambda copy reads live ring registers    The copy is made in one ``clk`` cycle       ``commits``, ``ring_reset``
                 while the host writes the next table.        when the commit arrives; tables are
                                                              locked until the acknowledge returns.
@@ -35,14 +35,15 @@ R6    serious   A core reset in mid-handshake writes a       Hold register loade
                                                              ignores a request high before its reset
                                                              ended; the ring node drops the transfer
                                                              and marks the set incomplete.
-R7    serious   Weight macros under the engines' weight      Weight macros in the west part of the       top global route congestion
-                pins block the station wires.                spine, station copies at the centre.        (not run yet)
+R7    serious   Weight macros under the engines' weight      Weight macros in the west part of the       top global route; the weight
+                pins block the station wires.                spine, station copies at the centre.        pairs' shared channel was
+                                                                                                         widened to 19.4 um to fit
 R8    serious   Engine area under-counted.                   Engine outline from the first synthesis     trial synthesis and the
                                                              at 62% utilization.                         floorplan check
 R9    serious   The IR split ignores where the power is.     0.5% engine, 2.5% top, feeds at most 45 um  sign-off ``ir`` at each level
-                                                             apart, M7 straps over the engines.          (not run yet)
+                                                             apart, M7 straps over the engines.          (engine 0.47%; top not run yet)
 R10   minor     ``scan_en`` registered in the engines would  ``clk``, ``rst_n`` and ``scan_en`` are not  scan shift simulation
-                stop every chain.                            registered at the engine edge.              (not run yet)
+                stop every chain.                            registered at the engine edge.              (``make check-scan``)
 R11   minor     The picture's bottom edge falls inside a     ``rows`` in the sideband; rows below are    ``edges``
                 block at 1080 lines.                         replicated and left out of the distortion.
 R12   minor     The latency bound needs a largest gap        The next block of a row starts within       ``edges`` (2.4 T gap)
@@ -50,7 +51,7 @@ R12   minor     The latency bound needs a largest gap        The next block of a
 R13   minor     Ten engine macros along one edge cannot      Upright in mirrored pairs, pins facing      engine floorplan and placement
                 all face the logic.                          shared channels.
 R14   minor     The clock entry lies inside an engine and    ``clk`` enters at the south channel's       floorplan check, clock arrival
-                channel repeaters get no taps.               centre; channels carry no cells.            table (not built yet)
+                channel repeaters get no taps.               centre; channels carry no cells.            table (``make clock-arrival``)
 ====  ========  ===========================================  ==========================================  ==============================
 
 Second review
