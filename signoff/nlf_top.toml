@@ -1,9 +1,10 @@
-include = "signoff/nlf_top.limits.toml"
+include = ["signoff/nlf_top.limits.toml", "signoff/nlf_top.bumps.toml"]
 design = "designs/nlf_top.json"
 
 [files]
 synth = "build/flow/nlf_top/synth.v"
-def = "build/flow/nlf_top/3_place.def"
+def = "build/flow/nlf_top/6_final.def"
+gds = "build/flow/nlf_top/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -16,6 +17,7 @@ sdc = ["constraints/nlf_top.shift.sdc"]
 [[macro]]
 name = "nlf_engine"
 lef = "build/flow/nlf_engine/nlf_engine.lef"
+gds = "build/flow/nlf_engine/6_final.gds"
 lib = { slow = "build/flow/nlf_engine/nlf_engine_SS.lib", typical = "build/flow/nlf_engine/nlf_engine_TT.lib", fast = "build/flow/nlf_engine/nlf_engine_FF.lib" }
 
 [[macro]]
@@ -91,3 +93,47 @@ name = "ring_out_*"
 modes = ["shift"]
 output_ns = [0.0, 5.0]
 load_ff = 3.0
+
+# RESERVED WEST BIT
+[[allow]]
+what = "unread_input"
+names = ["west_data[95]"]
+reason = "bit 95 of the west beat is reserved and ignored, as the interface note gives it"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.stage1", "u_core_reset.stage2"]
+reason = "the core reset asserts asynchronously and releases through its two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset.stage1", "u_ring_reset.stage2"]
+reason = "the ring reset asserts asynchronously and releases through its two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_param_store.core_in_reset"]
+reason = "the core's reset state reaches the ring node through a two-stage synchronizer and clears its open transfer, commit and lock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_param_store.commit_ack", "u_param_store.copy_busy", "u_param_store.cur_pair", "u_param_store.pair_busy", "u_param_store.params_valid", "u_param_store.xfer_ack", "u_ring_node.commit_req", "u_ring_node.xfer_req"]
+reason = "four-phase requests and acknowledges of weight words and commits, and the core's status levels, each a flop into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.xfer_data", "u_ring_node.xfer_addr"]
+reason = "the hold register is loaded when the request rises and stays stable until the acknowledge returns; the core captures it on its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.table_lambda", "u_ring_node.table_rates", "u_ring_node.commit_swap"]
+reason = "the tables are write-locked from a taken commit until its acknowledge returns; the core copies them on its synchronized commit request"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+reason = "scan inputs carry data only in shift; in func scan_en holds every chain closed"
