@@ -1,0 +1,75 @@
+# Izoard-NLF
+
+Izoard-NLF is the neural in-loop luma filter of one encode engine of a cloud
+transcoder. It takes reconstructed and source luma for each 64 x 64 block from
+the west, runs a four-layer INT8 network over the block in four hardened tile
+engines, chooses one of nine filter candidates by rate and distortion, and sends
+the filtered block east. It is built on ASAP7 at 1.35 GHz, with 48 SRAMs, as a
+top (`nlf_top`) and four copies of one engine (`nlf_engine`).
+
+![Placed top](doc/layout_top.png)
+
+The design is **not signed off**. Both levels are synthesized, placed, clock-tree
+built, routed and streamed to GDS at full size (runs 4 and 6). The engine's whole
+sign-off run is nearly clean; the top's whole run and the open items are in
+`signoff/pending` and `runs/`.
+
+## Targets
+
+Figures are from the build named in the last column (`runs/` has each record);
+every figure through an SRAM rests on its typical-only view and is an estimate.
+
+| target | limit | measured | run |
+|---|---|---|---|
+| core clock, setup at SS | 740.7 ps | engine +12.4 ps, top +18.5 ps (routed, extracted) | r06 |
+| hold at SS and FF | 0 | engine +6.7 ps, top +5.8 ps at FF | r06 |
+| block period x MAC columns | 704,000 | 387,560 (48,445 x 8) | bench `workload` |
+| latency x MAC columns | 2,112,000 | 1,083,368 (135,421 x 8) | bench `workload` |
+| weight read to MAC operand | 5 cycles | 4 in every engine copy | `make check-weight-path` |
+| engine utilization | 62% | 62.6% routed | r06 |
+| outline | about 1.6:1 | 527.15 x 329.40 um, 1.60:1; engine 205.04 x 104.49 um | r03 |
+| channels | 12 um | 12 um | `make check` |
+| clock insertion | 650 ps | engine flops 173 to 207 ps; top sinks 321 to 398 ps at SS | r06 |
+| skew in an engine | 60 ps | 34 ps at the flops, 70 ps with the SRAM clock pins | r06 |
+| skew over both levels | 120 ps | 79 ps at SS | r06 |
+| hold buffers | 7% of cell area | engine 4.1%, top 4.2% | r06 |
+| SLVT cells | 32% | engine 13.8%, top 6.5% | r06 |
+| IR drop, engine | 0.5% | 0.47% | engine sign-off |
+| engine cells | 124,000 (locked) | 33,306 synthesized, 38,597 routed | r01, r06 |
+| top cells | 60,000 (locked) | 39,513 synthesized, 56,314 routed | r01, r06 |
+| coverage | 90% lines and branches | 99.4% and 97.7% | sign-off `coverage` |
+| mutants | 26 of 30, 14 of 20 | passed at both levels | sign-off `mutants` |
+
+## Layout of the repository
+
+| folder | content |
+|---|---|
+| `doc/` | specification (`plan.rst`), interface, schedule, distributor, crossings, verification, checks, design review |
+| `rtl/` | SystemVerilog, one module per file |
+| `model/` | bit-exact reference model and the case generator |
+| `tb/`, `tests/` | testbench, macro models, generated cases, scan test |
+| `constraints/` | SDC for each level and mode |
+| `flow/` | floorplan, power grid, placement, clock tree and view scripts |
+| `scripts/` | own checks for targets that sign-off does not measure |
+| `signoff/` | sign-off configurations, locked limits and open items |
+| `runs/` | run table and a record of each run that decided something |
+| `tools/` | which tool runs each step, their versions and command lines |
+
+## Building and testing
+
+The flow needs the kit's flow scripts in `$FLOW_HOME`, the tools listed in
+`tools/README.rst`, and the machine's `signoff` command, which is the project's
+sign-off.
+
+    make route-engine gds-engine views-engine  # the engine to GDS and its views
+    make route-top gds-top                     # the top to GDS
+    make check own-checks                      # floorplan, scan and own targets
+    .ci/run                                    # the test command
+
+The test command runs the model's self-test, sign-off's lock, design, bench and
+mutants checks at both levels, the flow at full size through detailed routing,
+sign-off's early checks on each placed level, a gate on each routed level
+(slack, router violations, unrouted nets, floating supply pins, illegal macros),
+equivalence of each level's last netlist with its RTL, the floorplan check and
+the project's own checks. A project check named in `signoff/pending` stays open
+there instead of failing.
