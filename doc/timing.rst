@@ -43,42 +43,25 @@ refuses such a run.
 Results
 ~~~~~~~
 
-The figures below are from the top after clock tree synthesis (``4_cts``),
-with its wires estimated from the placement, against the routed and extracted
-engine. They will move once the top is routed and extracted.
+The figures below are from the routed and extracted top (``6_final``) against
+the routed and extracted engine, with ``make analysis``.
 
 =============  ==========  ===========  ===========  ===========  ==========  ==========
 scene          check       flat WNS     in engines   in the top   border      by level
 =============  ==========  ===========  ===========  ===========  ==========  ==========
-func SS        setup       13.5         13.5         31.4         45.0        13.5, 31.4
-func SS        hold        22.6         22.6         29.5         51.5        15.2, 29.5
-func FF        hold        -11.4        3.7          -11.4        15.5        3.7, 5.2
-shift SS       setup       2688.0       over 200     over 200     over 200    3342.6, 2770.0
-shift SS       hold        22.6         22.6         29.5         51.5        15.2, 29.5
-shift FF       hold        -11.4        3.7          -11.4        15.5        3.7, 5.2
+func SS        setup       12.4         12.4         33.4         115.7       12.4, 18.5
+func SS        hold        22.9         22.9         24.9         86.2        20.0, 24.9
+func FF        hold        5.8          6.7          5.8          41.0        6.7, 5.8
+shift SS       setup       2424.5       over 200     over 200     over 200    3276.0, 2593.6
+shift SS       hold        22.9         22.9         24.9         73.7        20.0, 24.9
+shift FF       hold        5.8          6.7          5.8          29.9        6.7, 5.8
 =============  ==========  ===========  ===========  ===========  ==========  ==========
 
-All figures are in ps. The last column gives the engine's own routed slack and
-the top's slack at ``4_cts``, in that order, from each level's stage record. No
-setup or hold path fails flat except the FF hold at the top's west input.
-
-- Inside the engines, flat setup equals the engine's own (13.5 ps). Hold inside
-  the engines is 22.6 ps at SS against 15.2 ps alone, because the engine's worst
-  hold alone is on a port path with the 20 ps hold budget, which flat timing
-  replaces by the real top driver.
-- The top's west input misses hold at FF by 11.4 ps (``west_data[94]`` into
-  ``u_in_dist.port_data``), where the top alone has 5.2 ps. The path and its
-  delays are the same. Its input delay counts from the register nearest the
-  mean clock arrival, and the mean is taken over every register that the
-  session sees. Alone, the top takes a top flop at 228.3 ps at FF as its
-  reference, and flat, with the engines' flops in the mean, an engine flop at
-  211.7 ps. The 16.6 ps difference is one of reference, not of the layout, but
-  a flat sign-off of the chip would see it.
-- The worst border setup path is ``qw_data[54]`` into ``u_engine3`` (45.0 ps):
-  the input distributor's quadrant register in the west strip, five ``BUFx2``
-  repeaters across the spine (about 340 ps), and the engine's input buffer and
-  one hold buffer. The worst border hold path is ``fo_data[9]`` out of
-  ``u_engine1`` into the output merger (51.5 ps at SS, 15.5 ps at FF).
+All figures are in ps. The last column gives each level's own slack from its
+``6_final`` stage record, the engine's first. No setup or hold path fails flat.
+Flat setup inside the engines equals the engine's own, and the border paths keep
+over 100 ps of setup, so the 60/40 split of the engine ports leaves room on both
+sides. Hold at FF has the thinnest margin, 5.8 ps at the top's own registers.
 
 Clock arrival
 -------------
@@ -99,19 +82,15 @@ all of them at both levels (limit 120 ps).
 
 .. include:: clock_arrival.rst
 
-Insertion meets the limit at both corners, and every engine has 33 ps of skew
-at SS. Across the levels the skew is 237.5 ps at SS and 140.9 ps at FF, over
-the 120 ps limit. The cause is one branch of the top. The input distributor's
-original clock gate ``u_in_dist.u_gate.u_gate`` drives one tree root and the
-five buffers that carry the clock to the west-strip SRAMs (the three line-store
-macros and both pins of the left-halo register file). Their wires put 39.8 fF
-on the gate's ``ICGx1`` output, whose slew is then 442.8 ps and whose delay is
-167 ps. Exactly the 309 sinks behind this gate (304 flops of the line store, the
-row buffer and the quadrant registers, and the five SRAM pins) arrive between
-552 and 594 ps at SS. Without them, all other sinks of both levels lie between
-356.6 and 416.5 ps at SS (59.9 ps) and between 229.3 and 273.6 ps at FF
-(44.2 ps). The SRAM buffers must hang on a leaf of the tree below the gate, or
-the gate's output must be buffered, before the top is routed.
+Insertion meets the limit at both corners, 426.5 ps at SS. Two limits are
+missed at SS. Inside every engine the skew is 75.1 ps against 60: the flops
+spread over 36 ps, but two SRAMs (``u_input_buffer`` macro 0 and
+``u_line_buffer3``) are clocked about 30 ps ahead of the flops, because their
+clock buffers were matched on placement estimates that the long clock wires do
+not follow after extraction. Across the levels the skew is 129.2 ps against 120,
+from those early engine SRAMs at 297 ps to the top's west-strip SRAMs at
+426.5 ps. The top's distributor clock gate no longer drives the SRAM clock
+buffers, which removed the 237.5 ps of skew seen at the clock-tree stage.
 
 Engine port budgets
 -------------------
