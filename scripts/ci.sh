@@ -33,9 +33,9 @@ step cases python3 model/make_cases.py
 step cases_committed git diff --exit-code --stat tests/cases
 
 # FUNCTION AT BOTH LEVELS, BESIDE THE FLOW
-step top_function signoff run signoff/nlf_top.toml --only lock,design,bench,mutants --out build/ci/top_function &
+step top_function signoff run signoff/nlf_top.toml --only lock,design,bench,mutants,coverage --out build/ci/top_function &
 top_function=$!
-step engine_function signoff run signoff/nlf_engine.toml --only lock,design,bench,mutants --out build/ci/engine_function &
+step engine_function signoff run signoff/nlf_engine.toml --only lock,design,bench,mutants,coverage --out build/ci/engine_function &
 engine_function=$!
 
 # ENGINE THROUGH DETAILED ROUTING
