@@ -101,15 +101,30 @@ define run_check
 	test $$status -eq $(2)
 endef
 
-# $(call fault_copy,RUN,FAULT_RUN,DESIGN,NETLIST)
+# $(call run_fault_check,RUN)
+define run_fault_check
+	@rm -f $(1)/report.json $(1)/check.log
+	@cd $$(realpath $(1)) && start=$$(date +%s) && \
+	{ $(EQUIVALENCE) --config job.yaml > run.log 2>&1; status=$$?; } ; \
+	seconds=$$(( $$(date +%s) - start )); \
+	echo "$(notdir $(1)) exit $$status in $$seconds s" | tee record.txt; \
+	cd $(CURDIR) && python3 tools/fault_found.py $(1) $$status
+endef
+
+# $(call plant_fault,NETLIST)
 # The check on a copy of the netlist with its first XOR2 turned into an XNOR2
 # must find the difference.
+define plant_fault
+	@sed -i '0,/^ XOR2x2_\(ASAP7_75t_[A-Z]*\) /s// XNOR2x2_\1 FAULT /' $(1)
+	@grep -m1 " FAULT " $(1) && sed -i 's/ FAULT / /' $(1)
+endef
+
+# $(call fault_copy,RUN,FAULT_RUN,DESIGN,NETLIST)
 define fault_copy
 	@rm -rf $(2) && mkdir -p $(2)/in
 	@cp -r $(1)/in/ref.v $(1)/in/ref.v.boxes $(1)/in/stages $(2)/in/
 	@python3 scripts/strip_netlist.py $(4) $(2)/in/net.v --top $(3) --remove-port scan_out
-	@sed -i '0,/^ XOR2x2_\(ASAP7_75t_[A-Z]*\) /s// XNOR2x2_\1 FAULT /' $(2)/in/net.v
-	@grep -m1 " FAULT " $(2)/in/net.v && sed -i 's/ FAULT / /' $(2)/in/net.v
+	$(call plant_fault,$(2)/in/net.v)
 endef
 
 # ENGINE
@@ -135,23 +150,74 @@ eq-fault-engine: $(ENGINE_EQ_INPUTS)
 
 # TOP
 # The engine is a black box, compared at its pins. With two clocks the pulse
-# and crossing guards are off. The top needs no reset to be proved.
+# and crossing guards are off.
 $(eval $(call reference_stages,nlf_top,constraints/nlf_top.func.sdc,nlf_engine,$(call macro_libs,$(TOP_MACROS))))
 
 TOP_EQ_NETLIST ?= $(call stage_netlist,nlf_top,$(TOP),$(TOP_EQ_STAGE))
+TOP_PLACED_NETLIST = $(EQ)/netlists/nlf_top/3_place.v
 
-TOP_EQ_INPUTS = $(TOP)/$(TOP_EQ_STAGE).odb $(filter $(EQ)/%,$(TOP_EQ_NETLIST)) \
+TOP_EQ_INPUTS = $(TOP)/$(TOP_EQ_STAGE).odb $(TOP)/3_place.odb $(filter $(EQ)/%,$(TOP_EQ_NETLIST) $(TOP_PLACED_NETLIST)) \
 	$(EQ)/nlf_top/in/ref.v $(EQ)/nlf_top/in/stages/ladder.txt
 top_job = $(call job,$(1),nlf_top,$(call macro_libs,$(TOP_MACROS)),clk ring_clk,,,control_rule=off)
 
+# The tree builder copies the clock gates (8 become 28), and each copy powers
+# up on its own, which the RTL cannot follow. A reset would open every copy,
+# but with two clocks the checker counts no tick of a held reset, and under
+# settle_on: each_clock its rounds count as power-up. So the top is proved in
+# two links: the placed netlist against the RTL, then the later stage against
+# the placed netlist, register by register. The second link takes the copies
+# of a gate to power up alike, which the reset makes true.
+# $(call layout_job,RUN,DESIGN,MACRO_LIBS,CLOCKS)
+define layout_job
+	@{ echo "input_paths:"; \
+	   echo "  - ['in/placed.v', 'in/ref.v.boxes']"; \
+	   echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	   echo "verilog_design1_top: '$(2)'"; \
+	   echo "verilog_design2_top: '$(2)'"; \
+	   echo "liberty_files: [$(call yaml_list,$(EQ_LIBS) $(realpath $(3)))]"; \
+	   echo "mode: strict"; \
+	   echo "cloned_gates: allow"; \
+	   echo "clock: [$(call yaml_list,$(4))]"; \
+	   echo "constants: {scan_en: 0}"; \
+	   echo "control_rule: off"; \
+	   echo "budget_wall_s: $(EQ_WALL)"; \
+	   echo "threads: $(EQ_THREADS)"; \
+	   echo "report_json: report.json"; \
+	   echo "log_file: check.log"; } > $(1)/job.yaml
+endef
+top_layout_job = $(call layout_job,$(1),nlf_top,$(call macro_libs,$(TOP_MACROS)),clk ring_clk)
+
+# $(call layout_inputs,RUN,NETLIST)
+define layout_inputs
+	@rm -rf $(1) && mkdir -p $(1)/in
+	@cp $(EQ)/nlf_top/in/ref.v.boxes $(1)/in/
+	@python3 scripts/strip_netlist.py $(TOP_PLACED_NETLIST) $(1)/in/placed.v --top nlf_top --remove-port scan_out
+	@python3 scripts/strip_netlist.py $(2) $(1)/in/net.v --top nlf_top --remove-port scan_out
+endef
+
 eq-top: $(TOP_EQ_INPUTS)
-	@python3 scripts/strip_netlist.py $(TOP_EQ_NETLIST) $(EQ)/nlf_top/in/net.v --top nlf_top --remove-port scan_out
+	@python3 scripts/strip_netlist.py $(TOP_PLACED_NETLIST) $(EQ)/nlf_top/in/net.v --top nlf_top --remove-port scan_out
 	$(call top_job,$(EQ)/nlf_top)
 	$(call run_check,$(EQ)/nlf_top,0)
+ifneq ($(TOP_EQ_STAGE),3_place)
+	$(call layout_inputs,$(EQ)/nlf_top_layout,$(TOP_EQ_NETLIST))
+	$(call top_layout_job,$(EQ)/nlf_top_layout)
+	$(call run_check,$(EQ)/nlf_top_layout,0)
+endif
 
+# The fault goes into the stage under check, so it is the second link that has
+# to find it.
+ifeq ($(TOP_EQ_STAGE),3_place)
 eq-fault-top: $(TOP_EQ_INPUTS)
 	$(call fault_copy,$(EQ)/nlf_top,$(EQ)/nlf_top_fault,nlf_top,$(TOP_EQ_NETLIST))
 	$(call top_job,$(EQ)/nlf_top_fault)
 	$(call run_check,$(EQ)/nlf_top_fault,1)
+else
+eq-fault-top: $(TOP_EQ_INPUTS)
+	$(call layout_inputs,$(EQ)/nlf_top_fault,$(TOP_EQ_NETLIST))
+	$(call plant_fault,$(EQ)/nlf_top_fault/in/net.v)
+	$(call top_layout_job,$(EQ)/nlf_top_fault)
+	$(call run_fault_check,$(EQ)/nlf_top_fault)
+endif
 
 eq-fault: eq-fault-engine eq-fault-top
