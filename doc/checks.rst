@@ -112,25 +112,75 @@ compared at their pins at both levels.
 The reference is the RTL elaborated without optimisation. A second synthesis
 run in ``build/eq`` writes the inner stages of the flow's synthesis, which guide
 the search but are not trusted by the checker. Its netlist is the same, byte for
-byte, as the one the flow placed. Registers are not paired by name. Each power-up
-state of the netlist must behave as some power-up state of the RTL, and every
-output and macro pin must then agree on every cycle.
+byte, as the one the flow placed. Against the RTL, registers are not paired by
+name. Each power-up state of the netlist must behave as some power-up state of
+the RTL, and every output and macro pin must then agree on every cycle.
 
-=========  ===========================  =============  ========================  ============  ======
-level      netlist                      clocks         start                     run time      result
-=========  ===========================  =============  ========================  ============  ======
-engine     routed (``6_final.v``)       ``clk``        two cycles of ``rst_n``   542 s         equal
-top        placed (``3_place``)         ``clk``,       any power-up state        24 s          equal
-                                        ``ring_clk``
-=========  ===========================  =============  ========================  ============  ======
+The top is proved in two links. The placed netlist is proved against the RTL as
+above. The later stage is then proved against the placed netlist, register by
+register, with every register paired by name and every register input, output
+and macro pin compared. Both links read the same placed netlist, so together
+they prove the later stage equal to the RTL.
 
-Run times are wall-clock times with 4 threads on a shared machine.
+============  ========================  ==================  ==================  ========  ======
+level         netlist                   compared with       start               run time  result
+============  ========================  ==================  ==================  ========  ======
+engine        routed (``6_final.v``)    RTL                 two cycles of       542 s     equal
+                                                            ``rst_n``
+top, link 1   placed (``3_place``)      RTL                 any power-up state  11 s      equal
+top, link 2   routed (``6_final.v``)    placed netlist      any power-up state  3 s       equal
+                                                            with the copies of
+                                                            a gate alike
+============  ========================  ==================  ==================  ========  ======
 
-The clock tree builder copies the clock gates (8 become 28 at the top after
-global routing, and the engine's 2 become 14). The engine proof closes
-with its reset. The top after the clock tree does not close yet: it ended
-without an answer after 830 s from any power-up state, and after 1,470 s from
-both resets held for 8 cycles. ``eq-top`` therefore fails on ``5_1_grt`` today.
+Run times are wall-clock times with 4 threads on a shared machine. Link 2 paired
+12,194 registers and took 20 gate copies as copies of their original.
+
+Clock gate copies at the top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock tree builder copies the clock gates. At the top 8 become 28 (for
+example ``u_in_dist.u_gate.u_gate`` and ``u_gate_1`` to ``u_gate_8``), and in the
+engine 2 become 14. The latch of each copy powers up on its own, so the routed
+netlist has power-up states in which flops behind one copy of a gate are clocked
+and flops behind another are not. The RTL has no such state, and the proof from
+any power-up state ended without an answer, although the placed top, before
+the copies exist, closes in seconds.
+
+A reset removes these states, because every gate opens while its reset is held
+(its enable is ``enable | reset``). The core gates open 4 ``clk`` cycles after
+``rst_n`` falls, behind the synchronizer and the reset pipeline, and the ring
+gates at once, so 100 ns of ``rst_n`` leaves every copy open. Note that
+``scan_mode`` must be held at 0 with the resets, because in test mode it keeps
+the synchronized resets released. The checker cannot hold a reset over many
+cycles of two clocks, however. With both clocks named it applies the reset
+without a clock tick, and its per-clock reset sequence is limited to 64 rounds
+that count as power-up. Neither opened the gates.
+
+We therefore prove the routed top against the placed one, where every register
+has a partner of the same name. That proof takes the copies of a gate to power
+up alike, which the reset makes true as shown above.
+
+===========================================  ==========  ==============
+top after the clock tree, against the RTL    run time    result
+===========================================  ==========  ==============
+any power-up state (``5_1_grt``)             830 s       no answer
+both resets and ``scan_mode`` held, 136      1,526 s     no answer
+``clk`` cycles
+as above, registers that the reset leaves    1,552 s     no answer
+unset chosen after it
+as above, 64 rounds of both clocks           1,598 s     no answer
+clock gates read as enables of their flops   726 s       stopped, no
+                                                         answer
+layout stages added to the search guide      971 s       no answer
+two links (placed, then routed)              11 + 3 s    equal
+===========================================  ==========  ==============
+
+All but the first ran on ``6_final``, and the checker's own lines from them are
+kept in ``tools/eq_top_runs.txt``. The machine was shared and at times loaded
+far beyond its 15 cores, so the times of the runs without an answer are long.
+The engine proof closes with its one clock and two reset cycles, and needs no
+second link.
 
 What is held and left out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -147,6 +197,8 @@ What is held and left out
   ``ring_clk`` are not checked, because the checker's guard against them is
   turned off for a design with two clocks. The crossings are listed in
   ``doc/crossings.rst``.
+- Link 2 takes the copies of a clock gate to power up alike. Before the first
+  reset they may differ, and the routed top is not compared in that state.
 - The engine proof starts from a synchronous reset held for two cycles, which
   lets each clock gate, whose latch powers up unknown, pass a reset edge to its
   flops. The interface asks for a far longer reset (100 ns).
@@ -162,15 +214,24 @@ Targets
 ``make eq`` runs both levels, and ``eq-engine`` and ``eq-top`` run one each.
 ``TOP_EQ_STAGE`` and ``ENGINE_EQ_STAGE`` choose the layout stage, for example
 ``TOP_EQ_STAGE=6_final`` once the top is routed. A stage before ``6_final`` is
-written from its database into ``build/eq/netlists``.
+written from its database into ``build/eq/netlists``. ``eq-top`` always writes
+the placed netlist for link 1, and runs link 2 for any stage after placement.
+The targets depend on the layout databases. While the layout is being worked
+on, pass ``-o`` with the paths of ``3_place.odb`` and of the checked stage, and
+check with ``make -n`` that no layout stage is run.
 
 ``make eq-fault`` runs the same checks on a copy of each netlist in which the
 first ``XOR2x2`` is replaced by an ``XNOR2x2``, and passes only when the checker
-finds the difference.
+finds the difference. At the top the fault goes into the stage under check. In
+link 2 the checker names the differing points but, with copies of gates that it
+has not yet paired, gives no trace and ends without a verdict. The fault target
+counts that end as found, and only that one. A run out of time does not count.
 
-=========  ======================================  ============  ================
-level      changed cell                            run time      result
-=========  ======================================  ============  ================
-engine     ``_36778_`` (``XOR2x2_ASAP7_75t_SL``)   178 s         not equal (1)
-top        ``_46252_`` (``XOR2x2_ASAP7_75t_R``)    131 s         not equal (1)
-=========  ======================================  ============  ================
+=============  ======================================  ========  =====================
+level          changed cell                            run time  result
+=============  ======================================  ========  =====================
+engine         ``_36778_`` (``XOR2x2_ASAP7_75t_SL``)   178 s     not equal
+top, link 1    ``_46252_`` (``XOR2x2_ASAP7_75t_R``)    98 s      not equal
+top, link 2    ``_46252_`` (``XOR2x2_ASAP7_75t_R``)    27 s      ``ring_out_data[57]``
+                                                                 differs, no trace
+=============  ======================================  ========  =====================
