@@ -33,7 +33,7 @@ every figure through an SRAM rests on its typical-only view and is an estimate.
 | engine utilization | 62% | 62.6% routed | r06 |
 | outline | about 1.6:1 | 527.15 x 329.40 um, 1.60:1; engine 205.04 x 104.49 um | r03 |
 | channels | 12 um | 12 um | `make check` |
-| clock insertion | 650 ps | engine flops 173 to 207 ps; top sinks 321 to 398 ps at SS | r06 |
+| clock insertion | 650 ps | 426.5 ps at SS, 281.9 ps at FF, at every flop and SRAM pin of both levels | `make analysis` |
 | skew in an engine | 60 ps | 34.1 ps at the registers (r07); 75.1 ps with the SRAM clock pins, open | `make analysis` |
 | skew over both levels | 120 ps | 129.2 ps at SS with every SRAM pin, open | `make analysis` |
 | hold buffers | 7% of cell area | engine 4.1%, top 4.2% | r06 |
