@@ -39,7 +39,7 @@ check-hold-slvt-top: $(TOP)/$(HOLD_STAGE).odb
 SCAN_STAGE ?= 6_final
 ENGINE_SCAN_NETLIST ?= $(CHECKS)/nlf_engine/$(SCAN_STAGE).v
 TOP_SCAN_NETLIST ?= $(CHECKS)/nlf_top/$(SCAN_STAGE).v
-SCAN_MODELS = $(CHECKS)/cells.v tb/models/ICGx1_ASAP7_75t_R.sv $(foreach macro,$(ENGINE_MACROS) $(TOP_MACROS),tb/models/$(macro).sv)
+SCAN_MODELS = $(CHECKS)/cells.v tb/models/ICGx1_ASAP7_75t_R.sv tests/scan/clock_gate_cells.sv $(foreach macro,$(ENGINE_MACROS) $(TOP_MACROS),tb/models/$(macro).sv)
 SCAN_OPTIONS = --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module scan_shift_tb -j $(THREADS)
 
 $(CHECKS)/cells.sig: FORCE
