@@ -1,4 +1,4 @@
-// Behavioural models of the kit's clock gates in their other threshold flavours.
+// Clock gates of the other threshold flavours, each behaving as the RVT model.
 module ICGx1_ASAP7_75t_L (
   input  logic CLK,
   input  logic ENA,
@@ -6,14 +6,7 @@ module ICGx1_ASAP7_75t_L (
   output logic GCLK
 );
 
-  logic enable_latched;
-
-  always_latch begin
-    if (!CLK)
-      enable_latched = ENA | SE;
-  end
-
-  assign GCLK = CLK & enable_latched;
+  ICGx1_ASAP7_75t_R u_gate (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));
 
 endmodule
 
@@ -24,13 +17,6 @@ module ICGx1_ASAP7_75t_SL (
   output logic GCLK
 );
 
-  logic enable_latched;
-
-  always_latch begin
-    if (!CLK)
-      enable_latched = ENA | SE;
-  end
-
-  assign GCLK = CLK & enable_latched;
+  ICGx1_ASAP7_75t_R u_gate (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));
 
 endmodule
