@@ -240,3 +240,14 @@ include tools/eq.mk
 
 print-top-lefs:
 	@echo $(KIT_LEFS) $(call macro_lefs,$(TOP_MACROS)) $(ENGINE)/nlf_engine.lef
+
+# SIGN-OFF
+# Every level from its layout to GDS, the engine first because the top's check
+# of its levels reads the engine's run, then the project's own checks.
+.PHONY: signoff
+signoff: route-engine gds-engine views-engine route-top gds-top
+	signoff run signoff/nlf_engine.toml --out build/signoff/nlf_engine
+	python3 scripts/bump_sources.py $(TOP)/bump_sites.txt $(TOP)/bumps.toml
+	cmp $(TOP)/bumps.toml signoff/nlf_top.bumps.toml
+	signoff run signoff/nlf_top.toml --out build/signoff/nlf_top
+	$(MAKE) check own-checks eq analysis
