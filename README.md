@@ -9,11 +9,12 @@ top (`nlf_top`) and four copies of one engine (`nlf_engine`).
 
 ![Placed top](doc/layout_top.png)
 
-The design is **not signed off** as a whole. The engine, `nlf_engine`, passes
-its whole sign-off run (SIGNOFF PASS, run 7). Both levels are routed and
-streamed to GDS at full size (run 6); the top's whole sign-off run and every
-open item are in `runs/` and `signoff/pending`. The own check of clock skew with
-the SRAM clock pins misses its limits and stays open.
+The design is **not signed off**. The engine, `nlf_engine`, passes its whole
+sign-off run (SIGNOFF PASS, run 7). The top passes 28 of its checks, DRC, LVS,
+slack at every corner and mode, crossings, equivalence and its check of the
+engine level among them, and fails only the static IR drop: 13.4% against
+2.5% (run 8). That miss and the skew at the SRAM clock pins, which a project
+check measures, stand in `signoff/pending`.
 
 RTL freeze: the RTL in `rtl/` is frozen as of commit `a8b0225`. From here on an
 RTL change needs a reason from a report, a review or a failing test.
@@ -25,8 +26,8 @@ every figure through an SRAM rests on its typical-only view and is an estimate.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 740.7 ps | engine +15.9 ps (r07), top +18.5 ps (r06), flat +12.4 ps | r06, r07 |
-| hold at SS and FF | 0 | engine +5.8 ps (r07), top +5.8 ps at FF (r06), flat +5.8 ps | r06, r07 |
+| core clock, setup at SS | 740.7 ps | engine +15.9 ps (r07), top +15.1 ps (r08), flat +12.4 ps | r07, r08 |
+| hold at SS and FF | 0 | engine +5.8 ps (r07), top +6.2 ps (r08), flat +5.8 ps at FF | r07, r08 |
 | block period x MAC columns | 704,000 | 387,560 (48,445 x 8) | bench `workload` |
 | latency x MAC columns | 2,112,000 | 1,083,368 (135,421 x 8) | bench `workload` |
 | weight read to MAC operand | 5 cycles | 4 in every engine copy | `make check-weight-path` |
@@ -36,14 +37,15 @@ every figure through an SRAM rests on its typical-only view and is an estimate.
 | clock insertion | 650 ps | 426.5 ps at SS, 281.9 ps at FF, at every flop and SRAM pin of both levels | `make analysis` |
 | skew in an engine | 60 ps | 34.1 ps at the registers (r07); 75.1 ps with the SRAM clock pins, open | `make analysis` |
 | skew over both levels | 120 ps | 129.2 ps at SS with every SRAM pin, open | `make analysis` |
-| hold buffers | 7% of cell area | engine 4.1%, top 4.2% | r06 |
-| SLVT cells | 32% | engine 13.8%, top 6.5% | r06 |
+| hold buffers | 7% of cell area | engine 4.5%, top 5.1% | `make check-hold-slvt` |
+| SLVT cells | 32% | engine 13.8%, top 8.3% | `make check-hold-slvt` |
 | IR drop, engine | 0.5% | 0.36% | r07 |
+| IR drop, top | 2.5% | 13.4% VDD, 11.2% VSS, open | r08 |
 | engine cells | 124,000 (locked) | 33,306 synthesized, 38,597 routed | r01, r06 |
 | top cells | 60,000 (locked) | 39,513 synthesized, 56,314 routed | r01, r06 |
 | coverage | 90% lines and branches | 99.4% and 97.7% | sign-off `coverage` |
 | mutants | 26 of 30, 14 of 20 | passed at both levels | sign-off `mutants` |
-| power on the workload | | engine 71.1 mW | r07 |
+| power on the workload | about 0.3 W planned | 337.2 mW in all, 71.1 mW an engine | r07, r08 |
 | equivalence | | routed engine and routed top equal to their RTL | `make eq-engine eq-top` |
 
 ## Layout of the repository
