@@ -25,3 +25,9 @@ uncertainty_ns = [0.010, 0.022]
 
 [power]
 macro_mw.fakeram_256x64 = 1.5
+
+# OUTLINE
+# Fixed at RTL freeze: 205.04 x 104.49 um, at the specification's 62% utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 21430

@@ -73,3 +73,10 @@ max = 704000
 figure = "latency_cycles_x_columns"
 value = "bench_latency_cycles * bench_mac_columns"
 max = 2112000
+
+# OUTLINE
+# Fixed at RTL freeze: 527.15 x 329.40 um (1.60:1, long axis west to east), with
+# each engine at the specification's 62% utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 173650
