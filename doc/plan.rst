@@ -265,7 +265,7 @@ port                      dir  width  use
 ``scan_in``               in   8      chain inputs
 ``scan_out``              out  8      chain outputs
 ``wt_valid``              in   1      a token is on the bus
-``wt_token``              in   32     schedule token
+``wt_token``              in   26     schedule token
 ``wt_data``               in   64 C   weights or a parameter beat
 ``qw_valid``              in   1      input buffer write
 ``qw_buffer``             in   1      which input buffer

@@ -2,7 +2,7 @@ Schedule and tile engine
 ========================
 
 The weight sequencer holds the only schedule of the filter. Every cycle of a
-block it may send one 32-bit token, and two cycles later the weight word that
+block it may send one 26-bit token, and two cycles later the weight word that
 belongs to it, to all four engines through the station copies. An engine decodes
 the token and does what it says, so the four engines stay in lockstep without any
 state of their own that could drift. The token runs ahead of its weights
@@ -12,7 +12,9 @@ buffer while the weights travel.
 Schedule token
 --------------
 
-The token is ``token_t`` in ``nlf_pkg``.
+The token is ``token_t`` in ``nlf_pkg``. It had six spare bits (31:26) up to
+run 8; the design review (doc/design_review.rst, finding T1) removed them with
+the 24 station flops that carried them, in the first rebuild after the RTL freeze.
 
 =======  ==============  ==========================================================
 bits     field           use
@@ -26,7 +28,6 @@ bits     field           use
 18:17    ``slot``        line buffer slot of the output row, row mod 3
 24:19    ``row``         output row (``OP_MAC``), input row (``OP_FILL``)
 25       ``pass``        channel half at four columns, word half of a beat
-31:26    ``spare``       0
 =======  ==============  ==========================================================
 
 ============  =====  ==============================================================

@@ -667,7 +667,7 @@ module nlf_engine
   // Fields that some stages carry without reading.
   logic unused_fields;
 
-  assign unused_fields = ^{wt_in_token.spare, word_meta.row, word_meta.pass, word_meta.res_buffer,
+  assign unused_fields = ^{word_meta.row, word_meta.pass, word_meta.res_buffer,
                            word_meta.in_buffer, sum_meta.layer, sum_meta.pass, sum_meta.slot,
                            sum_meta.res_buffer, res_meta.layer, res_meta.pass, res_meta.slot,
                            ibuf_cmp_rdata[63:60]};

@@ -28,7 +28,7 @@ package nlf_pkg;
   localparam int EAST_FORCED = 46;
 
   // ENGINE INTERFACE
-  localparam int TOKEN_BITS = 32;
+  localparam int TOKEN_BITS = 26;
   localparam int QW_ADDR_BITS = 9;
   localparam int DIST_BITS = 30;
   localparam int CANDIDATES = 9;
@@ -81,7 +81,6 @@ package nlf_pkg;
   localparam int QP_OFFSET_BITS = 16;
 
   typedef struct packed {
-    logic [5:0] spare;        // 0
     logic       pass;         // channel half at 4 columns, word half of a parameter beat
     logic [5:0] row;          // output row (mac), input row (fill)
     logic [1:0] slot;         // line buffer slot of the row

@@ -117,9 +117,3 @@ output_ns = [0.020, 6.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3.0
 
-
-# RESERVED TOKEN BITS
-[[allow]]
-what = "unread_input"
-names = ["wt_token[26]", "wt_token[27]", "wt_token[28]", "wt_token[29]", "wt_token[30]", "wt_token[31]"]
-reason = "the schedule token's six spare bits are sent as 0 and kept on the engine's port for later token fields"
