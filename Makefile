@@ -138,7 +138,7 @@ scene_env = SHIFT_SDC_FILE=constraints/$(1).shift.sdc FAST_LIBS="$(FF_LIBS)" FAS
 # $(call layout_stage,DIR,DESIGN,SCRIPT,FROM,TO,MACROS,MORE_LEFS,SLOW_MORE_LIBS,FAST_MORE_LIBS)
 define layout_stage
 $(1)/$(3).sig: FORCE $(1)/$(4).odb
-	$$(call signature,$$@,$(1)/$(4).odb flow/$(3).tcl $$(BACKEND_COMMON) flow/$(2)/settings.tcl constraints/$(2).func.sdc constraints/$(2).shift.sdc,$$(TOOL_VERSIONS))
+	$$(call signature,$$@,$(1)/$(4).odb flow/$(3).tcl $$(BACKEND_COMMON) $$(wildcard flow/$(2)/*.tcl) constraints/$(2).func.sdc constraints/$(2).shift.sdc,$$(TOOL_VERSIONS))
 
 $(1)/$(5).odb: $(1)/$(3).sig
 	@echo "$$(notdir $$@)"

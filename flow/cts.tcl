@@ -195,6 +195,11 @@ detailed_placement
 estimate_parasitics -placement
 repair_clock_tree -max_skew $clock_skew
 
+# LEVEL'S OWN BALANCING
+if {[file exists flow/$design/clock_balance.tcl]} {
+  source flow/$design/clock_balance.tcl
+}
+
 # REPAIR
 estimate_parasitics -placement
 repair_design
