@@ -2,7 +2,13 @@
 package nlf_pkg;
 
   // SIZING
-  localparam int MAC_COLUMNS = 8;                      // 4 or 8 in this memory plan
+  // The build is at 8 columns. A bench may define NLF_MAC_COLUMNS as 4, the
+  // only other width that the memory plan supports.
+`ifdef NLF_MAC_COLUMNS
+  localparam int MAC_COLUMNS = `NLF_MAC_COLUMNS;
+`else
+  localparam int MAC_COLUMNS = 8;
+`endif
   localparam int WEIGHT_BITS = 64 * MAC_COLUMNS;
   localparam int BLOCK_PERIOD = 704000 / MAC_COLUMNS;  // cycles between block starts
 
