@@ -11,6 +11,28 @@ run    level and stage           setup WNS   TNS        hold    GR       DRC    
 2      top, placement            +0.5        0          +23.7   --       --        50817  8137
 3      top, placement            +38.9       0          +21.7   --       --        50986  --
 4      engine, route             +10.8       0          +3.7    --       0         37221  5861
+5      engine, sign-off          +15.4       0          +1.6    --       0         37221  5776
+6      engine, route             +12.4       0          +6.7    none     0         38597  5970
+6      top, route                +18.5       0          +5.8    none     0         56314  9133
+7      engine, sign-off          +15.9       0          +5.8    --       0         38597  5885
+8      top, sign-off             +15.1       0          +6.2    --       0         56314  8808
 =====  ========================  ==========  =========  ======  =======  ========  =====  ================
 
-Each run has its record, ``rNN_*.rst``. Hold is the worst of SS and FF.
+Hold is the worst of SS and FF. Sign-off rows take their figures from the
+sign-off report, the others from the flow's stage records.
+
+Records
+-------
+
+===  ==========================================  ==================================
+run  record                                      decided
+===  ==========================================  ==================================
+1    ``r01_first_synthesis.rst``                 MAC_COLUMNS stays 8, cell budgets
+2    ``r02_first_placement.rst``                 placement settings of both levels
+3    ``r03_top_outline.rst``                     top outline at 1.6:1 with the spine
+4    ``r04_engine_route.rst``                    engine clock tree and routing
+5    ``r05_engine_signoff_1.rst``                net renaming, port buffers
+6    ``r06_both_levels_routed.rst``              SRAM clock pins on the register tree
+7    ``r07_engine_signoff_pass.rst``             engine signed off
+8    ``r08_top_signoff.rst``                     top IR drop found, listed as open
+===  ==========================================  ==================================
