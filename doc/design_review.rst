@@ -77,3 +77,25 @@ S5    serious   A ring reset during a commit clears the     LAMBDA, RATE and the
                 tables the core is copying.                 no reset; after a ring reset they stay
                                                             locked until the core is idle.
 ====  ========  ==========================================  ==========================================  ==============================
+
+Review of the routed design
+---------------------------
+
+This review read both routed levels of run 8 and the repository around them.
+
+====  ========  ==========================================  ==========================================  ==============================
+id    severity  finding                                     fix                                         covered by
+====  ========  ==========================================  ==========================================  ==============================
+T1    minor     The six spare bits of the schedule token    The token is cut to 26 bits, and the        runs 9 and 11 (first rebuild
+                are unread engine inputs, fed by 24         station flops of the spare bits go with     of both levels after the
+                constant station flops.                     it. This is a change after the RTL freeze.  change), sign-off ``rtl``
+T2    minor     The engine has no layout picture, and the   Both levels' pictures are made at 1600 px   ``make route-engine route-top``
+                top's is 640 px wide.                       by ``flow/picture.tcl`` and committed.
+T3    minor     The run table stops at run 4.              ``runs/index.rst`` lists every run that     ``runs/index.rst``
+                                                            has a record.
+T4    minor     README figures do not name their run and    Each figure names its run and the commit    ``README.md``
+                commit.                                     it comes from.
+T5    minor     The README gives measured cell counts       The README states the 62,000 and 30,000     ``README.md``
+                without the specification's estimate or     cell estimates and why 8 columns is the
+                why MAC_COLUMNS is 8.                       nearest width that the memory plan allows.
+====  ========  ==========================================  ==========================================  ==============================
