@@ -34,12 +34,15 @@ check-hold-slvt-top: $(TOP)/$(HOLD_STAGE).odb
 	  --lef $(KIT_LEFS) $(call macro_lefs,$(TOP_MACROS)) $(ENGINE)/nlf_engine.lef
 
 # SCAN SHIFT SIMULATION
-# Cell models come from the slow Liberty at run time. The clock gate, which
-# Liberty describes by a state table, and the SRAMs take the bench's models.
-SCAN_STAGE ?= 6_final
-ENGINE_SCAN_NETLIST ?= $(CHECKS)/nlf_engine/$(SCAN_STAGE).v
-TOP_SCAN_NETLIST ?= $(CHECKS)/nlf_top/$(SCAN_STAGE).v
-SCAN_MODELS = $(CHECKS)/cells.v tb/models/ICGx1_ASAP7_75t_R.sv tests/scan/clock_gate_cells.sv $(foreach macro,$(ENGINE_MACROS) $(TOP_MACROS),tb/models/$(macro).sv)
+# Each level's final routed netlist, the one that is handed off, is simulated
+# as written. Cell models come from the slow Liberty at run time, and the fill,
+# decap and taps in it from empty modules written from the kit's LEF. The clock
+# gate, which Liberty describes by a state table, and the SRAMs take the
+# bench's models.
+ENGINE_SCAN_NETLIST ?= $(ENGINE)/6_final.v
+TOP_SCAN_NETLIST ?= $(TOP)/6_final.v
+SCAN_MODELS = $(CHECKS)/cells.v $(CHECKS)/physical_cells.v tb/models/ICGx1_ASAP7_75t_R.sv tests/scan/clock_gate_cells.sv \
+  $(foreach macro,$(ENGINE_MACROS) $(TOP_MACROS),tb/models/$(macro).sv)
 SCAN_OPTIONS = --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module scan_shift_tb -j $(THREADS)
 
 $(CHECKS)/cells.sig: FORCE
@@ -50,13 +53,11 @@ $(CHECKS)/cells.v: $(CHECKS)/cells.sig
 	@$(CELL_MODELER) -q -p "$(foreach lib,$(SS_LIBS),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@" \
 	  > $(CHECKS)/cells.log 2>&1 || { tail -20 $(CHECKS)/cells.log; exit 1; }
 
-$(CHECKS)/nlf_engine/$(SCAN_STAGE).v: FORCE $(ENGINE)/$(SCAN_STAGE).odb
-	@mkdir -p $(dir $@)
-	@ODB=$(ENGINE)/$(SCAN_STAGE).odb NETLIST=$@ $(call run_layout,scripts/write_netlist.tcl,$(CHECKS)/nlf_engine/netlist.log)
+$(CHECKS)/physical_cells.sig: FORCE
+	$(call signature,$@,$(KIT_LEFS) scripts/physical_cells.py,)
 
-$(CHECKS)/nlf_top/$(SCAN_STAGE).v: FORCE $(TOP)/$(SCAN_STAGE).odb
-	@mkdir -p $(dir $@)
-	@ODB=$(TOP)/$(SCAN_STAGE).odb NETLIST=$@ $(call run_layout,scripts/write_netlist.tcl,$(CHECKS)/nlf_top/netlist.log)
+$(CHECKS)/physical_cells.v: $(CHECKS)/physical_cells.sig
+	python3 scripts/physical_cells.py --lef $(KIT_LEFS) --out $@
 
 # $(call scan_shift,DESIGN,NETLISTS,DEFINES,CHAINS,BLOCK_NETLISTS)
 define scan_shift
@@ -64,16 +65,16 @@ define scan_shift
 	@$(SIMULATOR) verilate $(SCAN_OPTIONS) $(3) --Mdir $(CHECKS)/$(1)/scan/obj tests/scan/scan_shift_tb.sv $(2) $(SCAN_MODELS) \
 	  > $(CHECKS)/$(1)/scan/build.log 2>&1 || { tail -20 $(CHECKS)/$(1)/scan/build.log; exit 1; }
 	python3 scripts/scan_shift.py --design $(1) --netlist $(firstword $(2)) --block $(5) --chains $(4) --lib $(CHECK_LIBS) \
-	  --run "$(CHECKS)/$(1)/scan/obj/Vscan_shift_tb +cycles={cycles} +log={log}" --log $(CHECKS)/$(1)/scan/shift.log
+	  --lef $(KIT_LEFS) --run "$(CHECKS)/$(1)/scan/obj/Vscan_shift_tb +cycles={cycles} +log={log}" --log $(CHECKS)/$(1)/scan/shift.log
 endef
 
 check-scan: check-scan-engine check-scan-top
 
-check-scan-engine: $(ENGINE_SCAN_NETLIST) $(CHECKS)/cells.v
+check-scan-engine: $(ENGINE_SCAN_NETLIST) $(CHECKS)/cells.v $(CHECKS)/physical_cells.v
 	$(call scan_shift,nlf_engine,$(ENGINE_SCAN_NETLIST),,8,)
 
-# The top runs with the engine's own placed netlist in all four engines.
-check-scan-top: $(TOP_SCAN_NETLIST) $(ENGINE_SCAN_NETLIST) $(CHECKS)/cells.v
+# The top runs with the engine's final netlist in all four engines.
+check-scan-top: $(TOP_SCAN_NETLIST) $(ENGINE_SCAN_NETLIST) $(CHECKS)/cells.v $(CHECKS)/physical_cells.v
 	$(call scan_shift,nlf_top,$(TOP_SCAN_NETLIST) $(ENGINE_SCAN_NETLIST),-DLEVEL_TOP,40,$(ENGINE_SCAN_NETLIST))
 
 # FOUR-STATE RESET
