@@ -93,3 +93,50 @@ doc/port_budgets.rst: FORCE $(PORTS)/engine_func.csv $(PORTS)/engine_shift.csv $
 	python3 scripts/port_budgets.py --engine $(PORTS)/engine_func.csv $(PORTS)/engine_shift.csv \
 	  --flat $(foreach run,func_SS func_FF shift_SS shift_FF,$(FLAT)/$(run)_border.csv) \
 	  --arrivals $(FLAT)/clock_SS.csv --stage $(TOP_STAGE) --out $@
+
+# ENGINES AS VIEWS
+# The routed top timed with the engines' Liberty views, one corner a session,
+# and its border paths compared with the flat run's. Setup is compared at SS,
+# hold at FF, each group in the mode that uses it.
+MODEL := $(ANALYSIS)/model
+MODEL_RUNS := func_SS func_FF shift_SS shift_FF
+model_libs = $($(1)_LIBS) $(call macro_libs,$(TOP_MACROS)) $(ENGINE)/nlf_engine_$(1).lib
+
+# Differences beyond these fail the check, in ps (doc/handoff.rst).
+MODEL_SETUP_TOLERANCE ?= 10
+MODEL_HOLD_TOLERANCE ?= 10
+
+# scan_en is held low by the functional constraints that the views are
+# written from, so it has no arc in them. Its shift paths into the engines are
+# timed flat only.
+MODEL_UNTIMED := scan_en
+
+.PHONY: model-timing model-check
+.PRECIOUS: doc/model_check.rst
+model-timing: $(foreach run,$(MODEL_RUNS),$(MODEL)/$(run)_pins.csv)
+model-check: doc/model_check.rst
+
+$(TOP)/6_final.v $(TOP)/6_final.spef: $(TOP)/6_final.odb
+
+# $(call model_run,MODE,CORNER)
+define model_run
+$(MODEL)/$(1)_$(2).sig: FORCE $(TOP)/6_final.v $(TOP)/6_final.spef $(ENGINE_VIEWS)
+	$$(call signature,$$@,$(TOP)/6_final.v $(TOP)/6_final.spef $(ENGINE)/nlf_engine.lef $(ENGINE)/nlf_engine_$(2).lib \
+	  constraints/nlf_top.$(1).sdc scripts/model_timing.tcl scripts/annotation.tcl,$$(TOOL_VERSIONS) $(2))
+
+$(MODEL)/$(1)_$(2)_pins.csv: $(MODEL)/$(1)_$(2).sig
+	@echo "model timing $(1) $(2)"
+	@MODE=$(1) CORNER=$(2) SDC_FILE=constraints/nlf_top.$(1).sdc NETLIST=$(TOP)/6_final.v SPEF=$(TOP)/6_final.spef \
+	LEFS="$$(KIT_LEFS) $$(call macro_lefs,$(TOP_MACROS)) $(ENGINE)/nlf_engine.lef" LIBS="$$(call model_libs,$(2))" \
+	OUT_FILE=$$@ $$(call run_layout,scripts/model_timing.tcl,$(MODEL)/$(1)_$(2).log)
+endef
+
+$(foreach mode,func shift,$(foreach corner,SS FF,$(eval $(call model_run,$(mode),$(corner)))))
+
+# The flat border tables come from the routed top, so TOP_STAGE must be
+# 6_final here.
+doc/model_check.rst: FORCE $(foreach run,$(MODEL_RUNS),$(MODEL)/$(run)_pins.csv $(ANALYSIS)/flat_6_final/$(run)_record.txt)
+	python3 scripts/model_check.py --flat $(foreach run,$(MODEL_RUNS),$(ANALYSIS)/flat_6_final/$(run)_border.csv) \
+	  --model $(foreach run,$(MODEL_RUNS),$(MODEL)/$(run)_pins.csv) \
+	  --setup-tolerance $(MODEL_SETUP_TOLERANCE) --hold-tolerance $(MODEL_HOLD_TOLERANCE) \
+	  --untimed $(MODEL_UNTIMED) --out $@

@@ -6,6 +6,7 @@ import sys
 from pathlib import Path
 
 from netlist import ParseError, Design, evaluate, read_liberty, read_verilog
+from physical_cells import physical_masters
 
 
 class ChainError(Exception):
@@ -98,6 +99,21 @@ def trace_chains(design, block_chains, scan_in_pin, scan_enable_pin, limit=10000
     return chains, errors
 
 
+# Fill, decap and taps carry no logic. One of them with a connection is
+# no fill cell, and stops the run.
+def drop_physical(module, masters):
+    kept, dropped = [], 0
+    for cell, name, pins in module.instances:
+        if cell not in masters:
+            kept.append((cell, name, pins))
+        elif any(pins.values()):
+            raise ChainError(f"{name} ({cell}) is a fill or tap cell with connections")
+        else:
+            dropped += 1
+    module.instances = kept
+    return dropped
+
+
 def read_log(path, count):
     inputs, outputs = [], []
     for number, line in enumerate(Path(path).read_text().splitlines(), 1):
@@ -115,6 +131,7 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--block", nargs="*", default=[], help="netlists of hardened blocks whose chains pass through")
     parser.add_argument("--lib", nargs="+", required=True)
+    parser.add_argument("--lef", nargs="*", default=[], help="kit LEF, whose fill and tap masters the netlists may hold")
     parser.add_argument("--chains", type=int, required=True)
     parser.add_argument("--run", required=True, help="simulation command with {cycles} and {log}")
     parser.add_argument("--log", required=True)
@@ -125,22 +142,26 @@ def main():
     # NETLIST CHAINS
     try:
         cells = read_liberty(args.lib)
+        physical = physical_masters(args.lef)
         blocks = {}
         block_chains = {}
         for path in args.block:
             for module in read_verilog(path).values():
+                drop_physical(module, physical)
                 blocks[module.name] = module
                 chains, errors = trace_chains(Design(module, cells), {}, args.scan_in_pin, args.scan_enable_pin)
                 if errors:
                     raise ChainError(f"{module.name}: {'; '.join(f'{k} {v}' for k, v in errors.items())}")
                 block_chains[module.name] = chains
         module = next(module for module in read_verilog(args.netlist).values() if module.name == args.design)
+        dropped = drop_physical(module, physical)
         design = Design(module, cells, blocks)
-    except (ParseError, ChainError, StopIteration) as error:
+    except (ParseError, ChainError, StopIteration, OSError) as error:
         print(f"{args.design} scan shift: FAIL, netlists not read ({error or 'no module ' + args.design})")
         return 1
 
     chains, errors = trace_chains(design, block_chains, args.scan_in_pin, args.scan_enable_pin)
+    print(f"{args.netlist}: {len(module.instances)} cells, {dropped} fill and tap cells left out")
     failures = [f"{output} {reason}" for output, reason in sorted(errors.items())]
     count = len(chains) + len(errors)
     if count != args.chains:
@@ -193,8 +214,9 @@ def main():
     for failure in failures:
         print(f"FAIL  {failure}")
     verdict = "FAIL" if failures else "pass"
+    total = sum(length for _, length, _ in chains.values())
     print(f"{args.design} scan shift: {verdict}, {passed} of {args.chains} chains shift a {pattern}-bit pattern, "
-          f"longest chain {longest} flops")
+          f"{total} scan flops, longest chain {longest} flops")
     return 1 if failures else 0
 
 

@@ -1,0 +1,204 @@
+Izoard-NLF hand-off views
+=========================
+
+The transcoder chip places ``nlf_top`` in each of its 16 encode engines. The top
+holds four copies of the hardened tile engine ``nlf_engine``, so the chip takes
+views of both levels: the top as a block with its layout, netlist, parasitics,
+constraints and bump sites, and the engine's abstract and timing views for
+anyone who times the top with the engines as cells. ``make handoff`` checks each
+view, copies it from the routed levels into ``build/handoff``, and then compares
+the engine's timing views with flat timing of the whole top. The views are not
+committed. ``build/handoff/manifest.csv`` lists every file with its source, its
+SHA-256 and what the check found in it.
+
+Views
+-----
+
+The run column gives the flow run that made the files of a hand-off.
+
+==================  ===================================  =============================================  =====
+view                file in ``build/handoff``            generator                                      run
+==================  ===================================  =============================================  =====
+engine abstract     ``nlf_engine/nlf_engine.lef``        ``flow/views.tcl`` in the SS session           run N
+engine timing       ``nlf_engine/nlf_engine_SS.lib``,    ``flow/views.tcl``, one session a corner       run N
+                    ``_TT.lib``, ``_FF.lib``
+engine netlist      ``nlf_engine/nlf_engine.v``          ``flow/final.tcl``                             run N
+engine parasitics   ``nlf_engine/nlf_engine_SS.spef``,   ``flow/final.tcl``, one extraction             run N
+                    ``_TT.spef``, ``_FF.spef``
+engine constraints  ``nlf_engine/nlf_engine.func.sdc``,  ``flow/final.tcl`` from                        run N
+                    ``.shift.sdc``                       ``constraints/nlf_engine.{func,shift}.sdc``
+engine layout       ``nlf_engine/nlf_engine.gds``        ``flow/gds.py``                                run N
+top layout          ``nlf_top/nlf_top.gds``              ``flow/gds.py``, with the engine's GDS merged  run N
+top placement       ``nlf_top/nlf_top.def``              ``flow/final.tcl``                             run N
+top netlist         ``nlf_top/nlf_top.v``                ``flow/final.tcl``                             run N
+top parasitics      ``nlf_top/nlf_top_SS.spef``,         ``flow/final.tcl``, one extraction             run N
+                    ``_TT.spef``, ``_FF.spef``
+top constraints     ``nlf_top/nlf_top.func.sdc``,        ``flow/final.tcl`` from                        run N
+                    ``.shift.sdc``                       ``constraints/nlf_top.{func,shift}.sdc``
+top bump sites      ``nlf_top/nlf_top.bumps.txt``        ``flow/nlf_top/pdn.tcl``                       run N
+==================  ===================================  =============================================  =====
+
+The engine's timing views are written from its routed database with the
+extracted parasitics and the clock tree built, from the functional constraints
+less their ``set_driving_cell`` lines, in one session for each corner. The clock
+pin carries the engine's insertion delay (``min_clock_tree_path`` and
+``max_clock_tree_path``), and every other pin its setup and hold or
+clock-to-output arcs against ``clk``. The abstract blocks M1 to M6 over the
+whole engine and gives ``VDD`` and ``VSS`` as pins on M6. The top routes over
+the engines on M7 and above.
+
+On run 8 both netlists still hold the fill, decap and tap cells, with no
+connections, as the final stage writes them. The kit's SRAMs have no layout, so they stay empty
+cells in both GDS files.
+
+Constraints
+~~~~~~~~~~~
+
+The committed constraints set each port budget from the mean clock arrival at
+the level's registers with procedures that they source from the sign-off tool
+(``/opt/signoff/sdc.tcl``), which a receiver does not have. The hand-off
+therefore carries the constraints as the final stage writes them, after the
+tree, where each budget is a plain ``set_input_delay`` or ``set_output_delay``
+with its reference pin. They hold
+the same clocks, modes, drivers, loads, derates and exceptions as the committed
+files.
+
+Parasitics
+~~~~~~~~~~
+
+The kit has one set of extraction rules, with a single corner, and the final
+stage extracts once. The three SPEF files of a level are that one extraction
+under each corner's name, and they are equal byte for byte. The hand-off script
+stops if the rules file ever holds more than one corner, since a copy would then
+no longer stand for the other corners.
+
+Checks before the copy
+~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/handoff_views.py`` stops on the first view that fails:
+
+==================  =================================================================================
+view                checked
+==================  =================================================================================
+abstract            ``CLASS BLOCK``, pins equal to the netlist's ports, ``VDD`` and ``VSS`` as supply
+                    pins, blockages on M1 to M6
+timing              pins equal to the netlist's ports, insertion on ``clk``, an arc on every port
+                    except inputs with no load and the groups named in ``MODEL_UNTIMED``, and a
+                    different operating condition in each corner
+netlists            the module of each level, four ``nlf_engine`` instances in the top
+parasitics          the design name, and one corner in the extraction rules
+constraints         the level's name, a clock on ``clk``, and no sourced file
+top layout          one top cell, and an ``nlf_engine`` cell with exactly the instances and shapes of
+                    the engine's own GDS, placed four times
+top placement       four ``nlf_engine`` components
+bump sites          ``VDD`` and ``VSS`` only, and the same sites as ``signoff/nlf_top.bumps.toml``
+==================  =================================================================================
+
+On run 8 the engine views carry 734 signal pins. The six top bits of
+``wt_token``, which the schedule token no longer uses, have no load and no arc.
+The top's GDS holds the engine with 524,332 instances and 371,105 shapes, as the
+engine's own does. The bump sites give 91 ``VDD`` and 91 ``VSS`` feed points.
+
+Engine views against flat timing
+--------------------------------
+
+The top is signed off with the engines as their Liberty views, so the views must
+time the engine border as the engine itself does. ``scripts/model_timing.tcl``
+times the routed top with its own netlist and SPEF and the engine views, in one
+session for each mode and corner, and writes the worst path through every engine
+pin. ``scripts/flat_timing.tcl`` (``doc/timing.rst``) times the same top flat,
+with each engine's netlist and SPEF, and writes the worst path of each engine
+port group. ``scripts/model_check.py`` compares the two for each group and
+engine, setup at SS and hold at FF, each group in the mode that uses it. The
+scan groups are taken in ``shift`` and all others in ``func``.
+
+The difference is the views' slack less the flat slack, so a positive figure
+means that the views promise more than the flat run. Where the far end of the
+path is a register of the top, that is the slack difference itself. Where it is
+a chip port, as for ``scan_in`` and ``scan_out``, the slack also carries the
+port's budget, which counts from the mean clock arrival at the level's
+registers. With the engines as views that mean covers the top's registers only,
+about 21 ps later at SS and 12 ps later at FF than the mean over both levels.
+For these paths we compare the same chip port in both runs at the engine pin
+(the required time for an input, the arrival for an output), which leaves the
+budget out.
+
+.. include:: model_check.rst
+
+The figures are from run 8. Every timed group agrees within 2.9 ps for setup
+and 0.6 ps for hold. ``scan_en`` has no arc in the views, because the functional
+constraints that the views are written from hold it at 0. Its paths into the
+engines in ``shift`` are timed only flat, where they keep 2,424.5 ps of setup and
+337.7 ps of hold slack.
+
+Tolerance
+~~~~~~~~~
+
+We hold the views to 10 ps, for setup and for hold, and the check fails beyond
+that in either direction. The two faults that views are known to carry are far
+larger. Counting the clock port's driving cell into every arc adds about 25 ps
+on this kit, and a fast view written with the slow corner loaded as well takes
+the slow clock-to-output. On the other side, hold inside a block has been seen
+4 to 6 ps worse flat than alone, and the tolerance leaves room for differences
+of that size. 10 ps is also half of the 20 ps of hold that each side of the
+engine border keeps for the other.
+
+We also wrote the SS and FF views again from the full functional constraints,
+``set_driving_cell`` included. Both files came out equal byte for byte to the
+flow's, so the layout tool's timing model does not show the first fault. The flow
+still strips those lines.
+
+Running it
+----------
+
+``make handoff`` builds every stage that a view needs, writes the views into
+``build/handoff`` (``HANDOFF``), and runs ``make model-check``, which times the
+top with the views (``build/analysis/model``), takes the flat runs of the routed
+top, and rewrites ``doc/model_check.rst``. The table is written even when the
+check fails, and the target then fails. The tolerances are
+``MODEL_SETUP_TOLERANCE`` and ``MODEL_HOLD_TOLERANCE`` in ``flow/analysis.mk``.
+The views are copied again only when the content of a source changes.
+
+Each check was seen to fail on a bad input:
+
+======================  ===========================================================  ==========================================
+script                  bad input                                                    result
+======================  ===========================================================  ==========================================
+``model_check.py``      views of the placed engine (``ENGINE_VIEW_STAGE=3_place``),  every timed group fails, up to 477.5 ps
+                        with ideal clocks                                            for setup and 324.9 ps for hold
+``model_check.py``      the TT view given as the FF view                             11 groups fail hold, from -14.1 to
+                                                                                     +47.8 ps
+``model_check.py``      ``scan_en`` not named as untimed                             stops, no path through the views
+``handoff_views.py``    the TT view given as the FF view                             stops, two views share one operating
+                                                                                     condition
+``handoff_views.py``    the top's GDS with the engine cell emptied                   stops, the engine holds no instances
+                                                                                     or shapes
+======================  ===========================================================  ==========================================
+
+Scan chains of the handed-off netlists
+--------------------------------------
+
+``make check-scan`` (``doc/checks.rst``) simulates the shift of every chain on
+the netlists that are handed off, ``6_final.v`` of each level, with the engine's
+in all four engines of the top. On run 8:
+
+=========  ======  =====  =====================================================
+level      chains  flops  chains and their lengths
+=========  ======  =====  =====================================================
+engine     8       7221   8 of 902 or 903 flops
+top        40      41066  32 through the engines (902 or 903), 6 on ``clk``
+                          (1641 or 1642), 2 on ``ring_clk`` (1166)
+=========  ======  =====  =====================================================
+
+Every chain shifted its pattern bit for bit. A copy of the engine's netlist with
+the ``SI`` of one flop of chain 6 left unconnected failed
+(``runs/scan_cut_chain.txt``).
+
+Not covered
+-----------
+
+- The timing views are written from the functional constraints only. Shift
+  timing through the engines rests on the flat runs.
+- TT is not compared with flat timing, since the flat runs time SS and FF.
+- The hand-off carries no LVS netlist with supply connections and no power
+  views.
