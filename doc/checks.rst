@@ -29,7 +29,9 @@ SLVT cells             SLVT cells over all standard cells of the   32% of cells 
                        level                                       (plan 25%)                                  for its SLVT twin (79.8%)
 scan shift             every chain shifts a pattern longer than    every chain     ``check-scan-engine``       engine netlist with the ``SI`` of one flop of
                        its longest chain from ``scan_in`` to                       ``check-scan-top``          chain 5 tied low, and another with its ``SE``
-                       ``scan_out``, bit for bit                                                               tied low (473 of 967 bits wrong)
+                       ``scan_out``, bit for bit                                                               tied low (473 of 967 bits wrong); run 8's final
+                                                                                                               engine netlist with one ``SI`` cut
+                                                                                                               (``runs/scan_cut_chain.txt``)
 four-state reset       no unknown ``east_valid``,                  no failure      ``check-reset-x``           the current RTL, whose first block after
                        ``ring_out_valid`` or ``east_data`` while                                               power-up carries X in ``east_data``
                        valid after reset, at the minimum reset
@@ -67,9 +69,10 @@ before then.
 Scan shift
 ----------
 
-The router's database of each level is written out as a netlist with the taps and
-fill left out, and simulated with cell models that are built from the kit's slow
-Liberty at run time. The clock gate takes its model from ``tb/models``, since
+Each level's final routed netlist (``6_final.v``, the netlist that is handed off)
+is simulated as written, with cell models that are built from the kit's slow
+Liberty at run time and empty modules, written from the kit's LEF, for the fill,
+decap and tap cells in it. The clock gate takes its model from ``tb/models``, since
 Liberty describes it by a state table, and so do the SRAMs. The testbench
 ``tests/scan/scan_shift_tb.sv`` holds ``scan_en`` and ``scan_mode`` at 1, drives
 every ``scan_in`` with its own pseudo-random sequence and logs every ``scan_out``
@@ -84,7 +87,7 @@ flops must then equal input bit t - L, inverted for an odd chain. The pattern is
 arrives are not compared. A chain that the trace cannot follow fails.
 
 At the top, the engine chains pass through the engines. We instantiate the
-engine's own placed netlist in all four engines, so those 32 chains are simulated
+engine's final netlist in all four engines, so those 32 chains are simulated
 through the real engine flops, and the trace takes each engine chain's length and
 polarity from the engine's netlist. ``ring_clk`` is driven by the shift clock,
 since no chain crosses between the clocks.
