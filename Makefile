@@ -14,7 +14,7 @@ ENGINE_SDC := constraints/nlf_engine.func.sdc constraints/nlf_engine.shift.sdc
 TOP_SDC := constraints/nlf_top.func.sdc constraints/nlf_top.shift.sdc
 
 .PHONY: all synth-engine floorplan-engine place-engine views-engine check-engine \
-        cts-engine groute-engine route-engine gds-engine \
+        cts-engine groute-engine route-engine gds-engine clock-engine \
         synth-top floorplan-top place-top check-top check clean-flow FORCE \
         cts-top groute-top route-top gds-top
 .DELETE_ON_ERROR:
@@ -130,7 +130,8 @@ $(ENGINE)/nlf_engine.lef: $(ENGINE)/nlf_engine_SS.lib
 # CLOCK TREE, ROUTING AND GDS
 # From the clock tree on, stages time both modes at the slow and fast corners.
 # Global routing is a stage of its own, so that congestion and slack can be
-# judged before the long detailed route starts.
+# judged before the long detailed route starts. The ECO after detailed routing
+# evens out the clock and repairs hold on extracted parasitics.
 BACKEND_COMMON := flow/load.tcl flow/scenes.tcl flow/report.tcl flow/rename_clashes.tcl
 KIT_GDS := $(foreach vt,$(VTS),$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 scene_env = SHIFT_SDC_FILE=constraints/$(1).shift.sdc FAST_LIBS="$(FF_LIBS)" FAST_MACRO_LIBS="$(2)"
@@ -151,18 +152,24 @@ endef
 define backend
 cts-$(1): $(2)/4_cts.odb
 groute-$(1): $(2)/5_1_grt.odb
-route-$(1): $(2)/6_final.odb $(2)/route.png
+route-$(1): $(2)/6_final.odb $(2)/route.png $(2)/clock.png
 gds-$(1): $(2)/6_final.gds
 
 $(call layout_stage,$(2),$(3),cts,3_place,4_cts,$(4),$(5),$(6),$(7))
 $(call layout_stage,$(2),$(3),groute,4_cts,5_1_grt,$(4),$(5),$(6),$(7))
 $(call layout_stage,$(2),$(3),route,5_1_grt,5_2_route,$(4),$(5),$(6),$(7))
-$(call layout_stage,$(2),$(3),final,5_2_route,6_final,$(4),$(5),$(6),$(7))
+$(call layout_stage,$(2),$(3),eco,5_2_route,5_3_eco,$(4),$(5),$(6),$(7))
+$(call layout_stage,$(2),$(3),final,5_3_eco,6_final,$(4),$(5),$(6),$(7))
 
 $(2)/route.png: $(2)/6_final.odb
 	@echo "$$(notdir $$@)"
 	@DEF_FILE=$(2)/6_final.def IMAGE=$$@ LEFS="$$(KIT_LEFS) $$(call macro_lefs,$(4)) $(5)" \
 	$$(call run_picture,flow/picture.tcl,$(2)/route_picture.log)
+
+$(2)/clock.png: $(2)/6_final.odb
+	@echo "$$(notdir $$@)"
+	@DEF_FILE=$(2)/6_final.def IMAGE=$$@ LEFS="$$(KIT_LEFS) $$(call macro_lefs,$(4)) $(5)" \
+	$$(call run_picture,flow/clock_picture.tcl,$(2)/clock_picture.log)
 
 $(2)/gds.sig: FORCE $(2)/6_final.odb $(8)
 	$$(call signature,$$@,$(2)/6_final.def flow/gds.py $(8),$$(TOOL_VERSIONS) $$(KIT_GDS))
@@ -175,6 +182,11 @@ endef
 # The kit's SRAM macros have no layout and stay empty cells in the GDS. The
 # top takes the engine from its timing views at each corner and its GDS.
 $(eval $(call backend,engine,$(ENGINE),nlf_engine,$(ENGINE_MACROS)))
+
+# Clock arrival at the routed engine's flops and SRAMs, and its hold margins.
+clock-engine: $(ENGINE)/6_final.odb
+	@$(call layout_env,nlf_engine,$(ENGINE_MACROS)) $(call scene_env,nlf_engine,$(call macro_libs,$(ENGINE_MACROS))) \
+	STAGE=6_final $(call run_layout,scripts/engine_clock.tcl,$(ENGINE)/clock_sinks.log)
 
 # TOP
 ENGINE_VIEW_LIBS = $(ENGINE)/nlf_engine_SS.lib
@@ -251,3 +263,26 @@ signoff: route-engine gds-engine views-engine route-top gds-top
 	cmp $(TOP)/bumps.toml signoff/nlf_top.bumps.toml
 	signoff run signoff/nlf_top.toml --out build/signoff/nlf_top
 	$(MAKE) check own-checks eq analysis
+
+# HAND-OFF
+# The views that the chip takes, each checked and then copied from the routed
+# levels, and the engine views compared with flat timing (doc/handoff.rst).
+HANDOFF ?= build/handoff
+HANDOFF_SOURCES = $(ENGINE_VIEWS) $(TOP)/6_final.def $(TOP)/bump_sites.txt \
+  $(foreach level,$(ENGINE) $(TOP),$(foreach file,6_final.v 6_final.spef 6_final.func.sdc 6_final.shift.sdc 6_final.gds,$(level)/$(file)))
+# flow/final.tcl extracts with these rules.
+EXTRACTION_RULES := $(KIT)/rcx_patterns.rules
+
+.PHONY: handoff
+handoff: $(HANDOFF)/manifest.csv model-check
+
+$(ENGINE)/6_final.func.sdc $(ENGINE)/6_final.shift.sdc: $(ENGINE)/6_final.odb
+$(TOP)/6_final.func.sdc $(TOP)/6_final.shift.sdc $(TOP)/6_final.def: $(TOP)/6_final.odb
+$(TOP)/bump_sites.txt: $(TOP)/2_floorplan.odb
+
+$(HANDOFF)/handoff.sig: FORCE $(HANDOFF_SOURCES)
+	$(call signature,$@,$(HANDOFF_SOURCES) $(EXTRACTION_RULES) signoff/nlf_top.bumps.toml scripts/handoff_views.py scripts/netlist.py,$(MODEL_UNTIMED))
+
+$(HANDOFF)/manifest.csv: $(HANDOFF)/handoff.sig
+	python3 scripts/handoff_views.py --engine-dir $(ENGINE) --top-dir $(TOP) --rules $(EXTRACTION_RULES) \
+	  --committed-bumps signoff/nlf_top.bumps.toml --no-arc $(MODEL_UNTIMED) --out $(HANDOFF)

@@ -11,22 +11,6 @@ set_dont_use $::env(DONT_USE)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# SRAM CLOCK PINS
-# The SRAM clock pins are taken off the clock while the tree is built and
-# hung on its register leaves afterwards. Left on, they get a shallow macro
-# tree of their own and are clocked far ahead of the flops that they talk to.
-set sram_clocks {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ni $sram_masters} continue
-  foreach pin $sram_clock_pin {
-    set iterm [$inst findITerm $pin]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-    lappend sram_clocks [list $iterm [$iterm getNet]]
-    $iterm disconnect
-  }
-}
-puts "sram clock pins off the tree: [llength $sram_clocks]"
-
 # CLOCK GATE COPIES
 # A gate with many flops is copied, one copy for each patch of about
 # gate_fanout flops, so that every copy stands near its flops and deep in the
@@ -85,7 +69,10 @@ puts "clock gate copies: $copies_made"
 
 # CLOCK TREE
 # Clock wires are estimated on M5, where the tree will be routed, in place of
-# the kit's far more resistive average.
+# the kit's far more resistive average. SRAM and register file clock pins stay
+# on the clock as sinks of the balanced tree. Their views give no insertion
+# delay (no max_clock_tree_path), so they are balanced at the pin, while a
+# hardened block is balanced on its view's delay.
 set_wire_rc -clock -layer $clock_wire_layer
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_skew
 
@@ -96,103 +83,7 @@ set ::clock_tree_built 1
 read_modes
 estimate_parasitics -placement
 
-# SRAMS ON THE REGISTER TREE
-# Each SRAM gets a buffer of its own at its clock pin, driven from the net
-# above a leaf buffer near the pin, or from a net further up where the wire to
-# the pin would make the SRAM late against that leaf's flops. A tree net takes
-# one SRAM buffer at most, because a few long wires on one net slowed every
-# flop below it by 30 ps. Only buffers are followed down from the net that the
-# SRAM had, or from the copies of its clock gate, so the leaf has the same
-# gating and polarity.
-proc tree_leaves {root} {
-  set leaves {}
-  set nets [list $root]
-  while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    set registers {}
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set master [[$iterm getInst] getMaster]
-      if {[string match BUF* [$master getName]]} {
-        set output [[$iterm getInst] findITerm Y]
-        if {[$output getNet] ne "NULL"} { lappend nets [$output getNet] }
-      } elseif {[string match SDF* [$master getName]]} {
-        lappend registers $iterm
-      }
-    }
-    if {[llength $registers]} { lappend leaves [list $net [lindex $registers 0]] }
-  }
-  return $leaves
-}
-
-proc driven_by_buffer {net} {
-  set driver [$net getFirstOutput]
-  expr {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]}
-}
-
-proc late_arrival {iterm} {
-  set vertex [lindex [[sta::db_to_sta_pin $iterm] vertices] 0]
-  expr {[[sta::vertex_worst_arrival_path $vertex max] arrival] * 1e12}
-}
-
-set count 0
-set hung {}
-foreach entry $sram_clocks {
-  lassign $entry iterm root
-  lassign [$iterm getAvgXY] found pin_x pin_y
-  set roots [concat $root [expr {[dict exists $gated_nets $root] ? [dict get $gated_nets $root] : {}}]]
-  set leaves {}
-  foreach net $roots {
-    foreach leaf [tree_leaves $net] {
-      lassign $leaf net register
-      lassign [[$net getFirstOutput] getAvgXY] found x y
-      lappend leaves [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $net $register]
-    }
-  }
-  set leaves [lsort -real -index 0 $leaves]
-
-  # The nearest leaf whose upper net has no SRAM yet; a leaf below a clock
-  # gate drives the SRAM's buffer itself, so the gate takes no more load.
-  lassign [lindex $leaves 0] distance leaf register
-  set source ""
-  foreach candidate $leaves {
-    lassign $candidate distance net flop
-    set upper [[[[$net getFirstOutput] getInst] findITerm A] getNet]
-    if {[driven_by_buffer $upper] && ![dict exists $hung $upper]} {
-      lassign $candidate distance leaf register
-      set source $upper
-      break
-    }
-  }
-  if {$source eq ""} { set source $leaf }
-  set target [late_arrival $register]
-
-  set buffer [odb::dbInst_create $block [[[$leaf getFirstOutput] getInst] getMaster] sram_clock_buffer_$count]
-  set net [odb::dbNet_create $block sram_clock_$count]
-  $net setSigType CLOCK
-  [$buffer findITerm Y] connect $net
-  $iterm connect $net
-  $buffer setLocation $pin_x $pin_y
-  $buffer setPlacementStatus PLACED
-  while 1 {
-    [$buffer findITerm A] connect $source
-    estimate_parasitics -placement
-    set arrival [late_arrival $iterm]
-    set upper [[[[$source getFirstOutput] getInst] findITerm A] getNet]
-    if {$arrival <= $target + $sram_clock_lag || $source in $roots || ![driven_by_buffer $upper]
-        || [dict exists $hung $upper]} break
-    [$buffer findITerm A] disconnect
-    set source $upper
-  }
-  dict set hung $source 1
-  puts [format "%s: from %s, %.1f ps against %.1f ps at its leaf's flops" \
-    [[$iterm getInst] getName] [$source getName] $arrival $target]
-  incr count
-}
-global_connect
-detailed_placement
-estimate_parasitics -placement
+# TREE REPAIR
 repair_clock_tree -max_skew $clock_skew
 
 # LEVEL'S OWN BALANCING

@@ -3,7 +3,7 @@ source flow/load.tcl
 set design $::env(DESIGN)
 set out_dir $::env(OUT_DIR)
 
-read_db $out_dir/5_2_route.odb
+read_db $out_dir/5_3_eco.odb
 set ::clock_tree_built 1
 source flow/scenes.tcl
 source $::env(KIT)/setRC.tcl

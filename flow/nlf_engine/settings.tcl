@@ -42,13 +42,11 @@ set max_chain_length 2000
 
 # CLOCK TREE
 set sram_masters {fakeram_256x64}
-set sram_clock_pin clk
 set clock_wire_layer M5
 set clock_buffers {BUFx12f_ASAP7_75t_SL}
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_skew 40              ;# ps, against a limit of 60
 set gate_fanout 400            ;# flops for each copy of a clock gate
-set sram_clock_lag 5           ;# ps, SRAM clock after its leaf's flops
 set setup_margin 0             ;# ps
 set hold_margin 5              ;# ps, for flat timing at the top
 
