@@ -369,6 +369,15 @@ flops. Only the reset synchronizers are non-scan, because the kit's scan flops h
 no asynchronous reset. Coarse clock gates stop the MAC columns, SSE and the
 distributor between blocks.
 
+The core is quiet from 256 cycles after the last west beat, the last east beat or
+the release of a core reset, whichever comes last, while no block that has been
+sent waits to leave east. In a quiet core the enables of the distributor's clock
+gate and of both gates of every engine are low, and so is the enable of every
+engine SRAM and of each line-store macro. The distributor's gate opens on a
+block's first beat and closes about 80 cycles after its last, and an engine's
+gates close about 130 cycles after its last token. The weight sets and the
+parameter store are left out, because ring writes reach them at any time.
+
 Floorplan
 ---------
 

@@ -209,9 +209,48 @@ there. Here it changes the candidate and every beat of the block.
 
 The runs share one build. Verilator takes the options of sign-off (``--binary
 --timing``, ``--x-initial unique``, ``--x-assign unique``, ``-DFUNCTIONAL``). The
-eight runs took 33.9 s together on a loaded machine (``decisions`` 8.5 s,
-``handshake`` 2.1 s), most of it in the design. We also run
+eight runs took 32.1 s of CPU together on a loaded machine (``decisions`` 7.9 s,
+``reset_min`` 0.9 s), most of it in the design. We also run
 them in the four-state simulator, where the X checks above have their meaning.
+
+Four columns
+~~~~~~~~~~~~
+
+``tools/bench_columns4.sh`` builds the same bench with ``NLF_MAC_COLUMNS`` set
+to 4 and runs ``workload``, whose case holds for both widths because it has no
+reset and no timing-dependent outcome. T is then 176,000 cycles, so the bench's
+own limit holds ``block_cycles`` x 4 to 704,000. The script checks the product
+again from the printed figures and fails if ``mac_columns`` is not 4. CI runs it
+as the step ``columns4``. It is the only run that loads each parameter beat in
+two halves.
+
+=====================  ==========  =========
+figure                 8 columns   4 columns
+=====================  ==========  =========
+``block_cycles``       48,445      92,727
+``block_cycles`` x C   387,560     370,908
+``latency_cycles``     135,421     267,703
+=====================  ==========  =========
+
+Power checks
+------------
+
+The clock-gate and SRAM enables change no output, so the port bench cannot see
+them. ``tb/nlf_power_checks.sv`` binds a checker to every clock-gate cell and
+every ``fakeram_256x64`` and ``fakeram7_2048x39`` macro. It is compiled only into
+a second bench of the same top (``[[extra_bench]]`` of both sign-off
+configurations, runs ``reset_min`` and ``workload``), which sign-off runs for
+coverage and mutants on the RTL, never on a netlist. The port bench stays free
+of hierarchical names, so the gate-level runs build it unchanged.
+
+The bench marks the core quiet as the specification defines it (``core_quiet``,
+256 cycles after the last beat or reset with no block expected east). The
+checkers take the instances under ``u_in_dist`` and ``u_engine*`` and raise an
+error at any cycle of a quiet core where an enable is not 0. The cells and
+macros keep their names in sign-off's mutated netlists, so the same checkers
+bind there. At each block's last east beat the bench prints a ``gated:`` line
+with the cycles that the distributor gate and the eight engine gates were closed
+and open since the previous block.
 
 Not covered
 -----------
@@ -224,12 +263,47 @@ Not covered
   at the end of each run, never between other traffic.
 - Pictures wider than 128 samples, so the line store's upper addresses and a
   4,096-wide row are not reached.
-- A lost reset of a valid bit in the engines' MAC pipeline shows only when the
-  reset falls on a cycle where the bit is set. A random power-up state gives
-  that at times, and no run places a reset on every phase of the nine-cycle
-  pixel, so such a fault is not certain to be caught.
-- Clock-gate enables that open a gate more often than needed, and SRAM enables
-  that read when nothing uses the data, change power only.
+- Clock-gate and SRAM enables are checked only in a quiet core and only in the
+  second bench, which does not count at a release. An enable that stays high
+  during a block for longer than needed is not detected.
 - The bench sees outputs only at the ports. A fault inside an engine that does
   not change the chosen candidate or the samples of any block sent is not
   detected.
+
+Mutants that survive
+--------------------
+
+With the second bench the draw of sign-off catches 29 of 30 mutants over all
+modules and 19 of 20 in control logic at the top, and 30 of 30 and 15 of 20 at
+the engine. The port bench alone catches 28, 19, 29 and 14. The survivors are
+below. Each was also made by hand in a copy of the RTL and run through the
+benches.
+
+================================  =====================================================
+mutant                            why it survives
+================================  =====================================================
+lost reset of ``ctl_valid`` (any  The engine's reset lasts at least 135 cycles, its
+stage) or of ``results_valid``    gates are open throughout and the stations hold the
+                                  token at 0, so ``ctl_last`` is flushed before the
+                                  reset ends. A stale valid then travels with a 0
+                                  ``ctl_last`` and makes no result. ``decisions``
+                                  resets with all seven valids set, and with the reset
+                                  moved over all nine cycles of a pixel at both of its
+                                  reset points every mutant passed. Sign-off's proof
+                                  cannot use this, since it leaves ``rst_n`` free.
+``part`` of a bias beat at 0      At eight columns every parameter beat has ``part``
+                                  0. The four-column run fails on it (1,024 of 1,024
+                                  beats of block 0 differ), but sign-off elaborates
+                                  the mutants at eight columns only.
+bit 0 of the QP plane's last      ``plane_carry_row`` is shifted left by one, so its
+sum row inverted                  bit 0 is always 0. Bit 0 of ``plane_total`` is then
+                                  bit 0 of the sum row and carries nothing into bit 1,
+                                  and ``>>> 2`` drops it. The argument is the proof;
+                                  no runnable script for it is committed.
+================================  =====================================================
+
+The distributor's gate enable stuck at 1, an engine's ``hold_count`` bit 5
+stuck at 1 and a residual macro's enable stuck at 1 each fail the power checks
+in ``reset_min`` and ``workload`` (cycles 393 and 392), in the first quiet stretch
+after the reset.
+

@@ -14,6 +14,15 @@ sdc = ["constraints/nlf_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/nlf_top.shift.sdc"]
 
+# POWER-ONLY ENABLES
+# A second bench binds the quiet-core checks to the clock gates and SRAMs. It
+# runs on the RTL only, for coverage and mutants.
+[[extra_bench]]
+top = "nlf_tb"
+files = ["tb/nlf_tb.sv", "tb/nlf_power_checks.sv"]
+plusargs = ["+test=reset_min", "+test=workload"]
+timescale = "1ns/1ps"
+
 [[macro]]
 name = "nlf_engine"
 lef = "build/flow/nlf_engine/nlf_engine.lef"

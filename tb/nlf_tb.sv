@@ -10,6 +10,7 @@ module nlf_tb;
   localparam int EAST_GRACE = 1;            // a registered port may still show one beat after rst_n falls
   localparam int RING_DROP_EDGES = 4;       // ring edges after ring_rst_n rises in which flits may be dropped
   localparam int PRINT_LIMIT = 8;           // mismatch lines printed in a run
+  localparam int QUIET_DELAY = 256;         // cycles from the last beat or reset to a quiet core
   localparam realtime CORE_RESET_MIN_NS = 100.0;
   localparam realtime RING_RESET_MIN_NS = 40.0;
   localparam realtime RING_HALF_NS = 5.0;
@@ -119,6 +120,8 @@ module nlf_tb;
   longint last_block_start = -1;
   int     compared_blocks = 0;
   int     skipped_blocks = 0;
+  longint last_activity = 0;
+  bit     core_quiet = 1'b0;                // no block in flight, so every core enable must be low
 
   // RING STATE
   localparam int ANSWER_MUST = 0;
@@ -223,6 +226,10 @@ module nlf_tb;
 
     check_west();
     check_latency();
+
+    if (!rst_n || west_valid || east_valid)
+      last_activity = cycle;
+    core_quiet = core_reset_seen && pending_count == 0 && cycle - last_activity >= QUIET_DELAY;
 
     if (cycle > watchdog_cycle) begin
       fail($sformatf("watchdog: the command on program line %0d has not finished", command_line));
