@@ -58,7 +58,6 @@ modes = ["func"]
 output_ns = [0.020, 0.444]
 load_ff = 3.0
 
-
 # POWER-ONLY ENABLES
 # A second bench binds the quiet-core checks to the clock gates and SRAMs. It
 # runs on the RTL only, for coverage and mutants.
