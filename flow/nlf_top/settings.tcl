@@ -39,8 +39,12 @@ set vertical_pin_layer M5
 set m5_strap_pitch 5.4
 set m6_strap_pitch 5.4
 set m7_strap_pitch 10.8        ;# also reaches every engine's M6 pins
-set mesh_pitch 40.0            ;# M8 and M9, each rail; the bump sites lie on M9
-set mesh_width 1.6
+set m8_strap_pitch 10.8        ;# each rail, so no M7 run to the mesh is longer than 5.4 um
+set m8_strap_width 2.0         ;# the layer's maximum width
+set m9_strap_pitch 8.0         ;# each rail, two straps under every bump
+set m9_strap_width 2.0
+set bump_pitch 40.0            ;# each rail; the rails alternate at half of it in x and y
+set bump_size 16.0
 
 # ROUTING
 set min_routing_layer M2
@@ -52,15 +56,13 @@ set scan_chains {clk 6 ring_clk 2}
 set max_chain_length 2000
 
 # CLOCK TREE
-# The engines are sinks with their own insertion from their timing views.
+# The engines are sinks, balanced by their views' insertion range.
 set sram_masters {fakeram7_64x256 fakeram7_2048x39 fakeregfile_128x64}
-set sram_clock_pin {clk rclk wclk}
 set clock_wire_layer M5
 set clock_buffers {BUFx12f_ASAP7_75t_SL}
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_skew 40              ;# ps, among the top's own sinks
 set gate_fanout 400            ;# flops for each copy of a clock gate
-set sram_clock_lag 5           ;# ps, SRAM clock after its leaf's flops
 set setup_margin 20            ;# ps, extraction reads the spine about 30 ps slower than the global routes
 set hold_margin 5              ;# ps
 
