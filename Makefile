@@ -258,6 +258,8 @@ print-top-lefs:
 # of its levels reads the engine's run, then the project's own checks.
 .PHONY: signoff
 signoff: route-engine gds-engine views-engine route-top gds-top
+	python3 scripts/engine_feeds.py --top $(TOP)/2_floorplan.def --engine $(ENGINE)/6_final.def --out $(TOP)/engine_feeds.toml
+	cmp $(TOP)/engine_feeds.toml signoff/nlf_engine.feeds.toml
 	signoff run signoff/nlf_engine.toml --out build/signoff/nlf_engine
 	python3 scripts/bump_sources.py $(TOP)/bump_sites.txt $(TOP)/bumps.toml
 	cmp $(TOP)/bumps.toml signoff/nlf_top.bumps.toml

@@ -1,4 +1,4 @@
-include = "signoff/nlf_engine.limits.toml"
+include = ["signoff/nlf_engine.limits.toml", "signoff/nlf_engine.feeds.toml"]
 design = "designs/nlf_engine.json"
 
 [files]
