@@ -89,8 +89,12 @@ foreach size {2 3 4 4f 5 6f 8 10 12 12f 16f} {
   }
 }
 
+# A buffer that the clock-tree stage marked dont_touch is freed while it is
+# sized, since this stage is the one meant to size it, and marked again.
 proc best_size {buffer pin} {
   global sizes target_slow target_fast
+  set held [$buffer isDoNotTouch]
+  $buffer setDoNotTouch 0
   set floor [expr {min(0.0, [launch_slack $pin])}]
   set best [list 1e9 [$buffer getMaster]]
   foreach master $sizes {
@@ -99,6 +103,7 @@ proc best_size {buffer pin} {
     if {$miss < [lindex $best 0] && [launch_slack $pin] >= $floor} { set best [list $miss $master] }
   }
   $buffer swapMaster [lindex $best 1]
+  $buffer setDoNotTouch $held
   return [lindex $best 0]
 }
 

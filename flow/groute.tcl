@@ -18,11 +18,57 @@ global_route -congestion_report_file $out_dir/5_1_congestion.rpt
 
 # REPAIR ON GLOBAL ROUTES
 # Limits are repaired only where the global routes break one. Run on every
-# net, the repair buffered 18,000 nets of the top for margin alone.
+# net, the repair buffered 18,000 nets of the top for margin alone, and a
+# single slew miss starts it on every net. So the driver of each net that
+# breaks a limit is first sized up within its family, and repair_design runs
+# only if a miss is left.
+proc limit_violations {} {
+  expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}
+}
+
+proc violating_drivers {} {
+  with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators -verbose }
+  set drivers {}
+  foreach {match name} [regexp -all -inline -line {^Pin (\S+) [\^v]} $text] {
+    set slash [string last / $name]
+    if {$slash < 0} continue
+    set inst [$::block findInst [string range $name 0 $slash-1]]
+    if {$inst eq "NULL"} { error "groute: no instance for pin $name" }
+    set net [[$inst findITerm [string range $name $slash+1 end]] getNet]
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} { dict set drivers [[$driver getInst] getName] [$driver getInst] }
+  }
+  dict values $drivers
+}
+
+proc stronger_masters {master} {
+  if {![regexp {^([A-Za-z0-9]+x)(\d+)(f?)(_.*)$} [$master getName] -> family drive fast suffix]} { return {} }
+  set found {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach candidate [$lib getMasters] {
+      if {[regexp "^${family}(\\d+)f?${suffix}\$" [$candidate getName] -> size] && $size > $drive} {
+        lappend found [list $size $candidate]
+      }
+    }
+  }
+  lmap entry [lsort -integer -index 0 $found] { lindex $entry 1 }
+}
+
 estimate_parasitics -global_routing
 global_route -start_incremental
-set limit_violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-if {$limit_violations > 0} { repair_design }
+set sized 0
+set drivers [violating_drivers]
+if {[llength $drivers] > 50} { set drivers {} }
+foreach inst $drivers {
+  foreach master [stronger_masters [$inst getMaster]] {
+    $inst swapMaster $master
+    incr sized
+    estimate_parasitics -global_routing
+    if {[lsearch -exact [lmap other [violating_drivers] { $other getName }] [$inst getName]] < 0} break
+  }
+}
+puts "drivers sized up for limits: $sized, misses left: [limit_violations]"
+if {[limit_violations] > 0} { repair_design }
 repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
 set before {}
 foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
