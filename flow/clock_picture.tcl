@@ -8,4 +8,4 @@ foreach control {Nets/Signal Nets/Power Nets/Ground Nets/Reset {Nets/Tie off} Ne
     Instances/Physical/Welltap} {
   lappend options -display_option [list $control false]
 }
-save_image -width 1600 {*}$options $::env(IMAGE)
+save_image -width 1800 {*}$options $::env(IMAGE)
