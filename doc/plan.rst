@@ -348,11 +348,41 @@ and 10% on the SRAMs, whose views are typical only. Timing is signed off at SS
   with the top's sinks balanced to the engines' sinks, against a limit of 650 ps.
   Skew is built to 40 ps inside an engine (limit 60) and 90 ps over both levels
   (limit 120).
-- SRAM clock pins hang on the register tree and are balanced with the flops.
+- SRAM clock pins are sinks of the balanced register tree, each on a leaf of its
+  own, and the post-route ECO sizes each SRAM's last buffer to the flops' mean
+  arrival on extracted wires.
 - Each of the four station copies drives one engine, and its clock branch is
   tuned to that engine's input registers.
 - The engines take their synchronous reset from a registered pipeline of equal
   depth to all four.
+
+Clock tree plan
+~~~~~~~~~~~~~~~
+
+=========================  ==========================================  ==========================================
+item                       ``nlf_engine``                              ``nlf_top``
+=========================  ==========================================  ==========================================
+entry                      ``clk`` pin on M3 at the east end of the    ``clk`` pin on M5 at the centre of the
+                           south edge, next to the spine               south channel, unbuffered to the spine
+root                       ``BUFx16f_ASAP7_75t_SL`` near the pin       ``BUFx16f_ASAP7_75t_SL`` in the spine
+tree buffers               ``BUFx12f_ASAP7_75t_SL``, estimated on M5   ``BUFx12f_ASAP7_75t_SL``, estimated on M5
+                           wires, built to 40 ps of skew               wires, built to 40 ps among the top's sinks
+levels                     7 to 8 stages to a flop, 6 to 7 to an SRAM  11 to 13 stages to a flop, 5 to 12 to a
+                                                                       macro pin
+clock-gate copies          one SLVT ``ICGx1`` copy for each 400 flops  the same, and a copy of its own for a leaf
+                           of a gate, placed among its flops           that stays late behind a gate
+SRAM sinks                 the ten macros' ``clk`` pins, on leaves of  the nine clock pins of the eight macros
+                           their own, evened by the ECO                (the register file has ``rclk`` and
+                                                                       ``wclk``), on leaves of their own
+engine sinks               none                                        each engine pin is padded so that the middle
+                                                                       of the engine view's insertion range
+                                                                       (``min_clock_tree_path`` to
+                                                                       ``max_clock_tree_path``) falls on the
+                                                                       median arrival of the top's flops
+routing                    M2 to M6; root nets at double spacing       M2 to M7; root nets at double spacing
+                           (the tree builder's default rule)           (the tree builder's default rule)
+slew                       60 ps at TT at every register clock pin     the same
+=========================  ==========================================  ==========================================
 
 Every crossing between ``clk`` and ``ring_clk`` is a two-stage synchronizer on a
 level, or data held stable by its sender and taken by the receiver under a
