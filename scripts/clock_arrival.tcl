@@ -1,6 +1,7 @@
 # CLOCK SINKS
 # Every register and SRAM clock pin of the core clock, with the engine it
-# stands in. The engine clock pin itself is taken at the input of the
+# stands in, and the ring clock's registers, which are held to the insertion
+# limit only. The engine clock pin itself is taken at the input of the
 # engine's tree root, the only leaf pin on the engine's clock net.
 set core_clocks [get_clocks {clk clk_engine*} -quiet]
 set sinks {}
@@ -9,6 +10,7 @@ foreach pin [all_registers -clock $core_clocks -clock_pins] {
   if {[string match ICG* $master] || [string match fake* $master]} continue
   lappend sinks [list $pin flop]
 }
+foreach pin [all_registers -clock [get_clocks ring_clk] -clock_pins] { lappend sinks [list $pin ring_flop] }
 foreach cell [get_cells -hierarchical -filter "ref_name =~ fake*"] {
   foreach pin [get_pins -of_objects $cell -filter "is_clock"] { lappend sinks [list $pin sram] }
 }
