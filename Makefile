@@ -186,7 +186,7 @@ $(eval $(call backend,engine,$(ENGINE),nlf_engine,$(ENGINE_MACROS)))
 # Clock arrival at the routed engine's flops and SRAMs, and its hold margins.
 clock-engine: $(ENGINE)/6_final.odb
 	@$(call layout_env,nlf_engine,$(ENGINE_MACROS)) $(call scene_env,nlf_engine,$(call macro_libs,$(ENGINE_MACROS))) \
-	STAGE=6_final $(call run_layout,scripts/engine_clock.tcl,$(ENGINE)/clock_sinks.log)
+	STAGE=6_final $(call run_layout,scripts/clock_sinks.tcl,$(ENGINE)/clock_sinks.log)
 
 # TOP
 ENGINE_VIEW_LIBS = $(ENGINE)/nlf_engine_SS.lib
@@ -228,6 +228,13 @@ $(TOP)/place.png: $(TOP)/3_place.odb
 	$(call run_picture,flow/picture.tcl,$(TOP)/picture.log)
 
 $(eval $(call backend,top,$(TOP),nlf_top,$(TOP_MACROS),$(ENGINE)/nlf_engine.lef,$(ENGINE)/nlf_engine_SS.lib,$(ENGINE)/nlf_engine_FF.lib,$(ENGINE)/6_final.gds))
+
+# The top's own sinks, without the engines, and its hold margins.
+.PHONY: clock-top
+clock-top: $(TOP)/6_final.odb
+	@$(call layout_env,nlf_top,$(TOP_MACROS),$(ENGINE)/nlf_engine.lef,$(ENGINE)/nlf_engine_SS.lib) \
+	$(call scene_env,nlf_top,$(call macro_libs,$(TOP_MACROS)) $(ENGINE)/nlf_engine_FF.lib) \
+	STAGE=6_final $(call run_layout,scripts/clock_sinks.tcl,$(TOP)/clock_sinks.log)
 
 # FLOORPLAN CHECKS
 check-engine: $(ENGINE)/3_place.odb

@@ -66,7 +66,7 @@ Results
 
 Clock figures are late arrivals at the engine's flops and SRAM clock pins,
 with the derates, in ps from the engine's clock pin. They come from
-``scripts/engine_clock.tcl`` (``make clock-engine`` for ``6_final``; for
+``scripts/clock_sinks.tcl`` (``make clock-engine`` for ``6_final``; for
 ``5_2_route`` with ``STAGE=5_2_route SPEF=5_3_eco_routed.spef``, the ECO's own
 extraction). The top's insertion of about 158 ps at SS comes on top.
 

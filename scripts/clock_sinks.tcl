@@ -4,7 +4,7 @@ set out_dir $::env(OUT_DIR)
 set stage $::env(STAGE)
 set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : "$out_dir/$stage.spef"}]
 foreach path [list $out_dir/$stage.odb $spef] {
-  if {![file isfile $path]} { error "engine_clock: missing $path" }
+  if {![file isfile $path]} { error "clock_sinks: missing $path" }
 }
 
 read_db $out_dir/$stage.odb
@@ -21,10 +21,10 @@ set flops {}
 set srams {}
 foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
   set master [get_property [get_cells -of_objects $pin] ref_name]
-  if {[string match ICG* $master]} continue
+  if {[string match ICG* $master] || ([info exists engine_master] && $master eq $engine_master)} continue
   if {$master in $sram_masters} { lappend srams $pin } else { lappend flops $pin }
 }
-if {[llength $srams] == 0 || [llength $flops] == 0} { error "engine_clock: no SRAM or no flop clock pins on clk" }
+if {[llength $srams] == 0 || [llength $flops] == 0} { error "clock_sinks: no SRAM or no flop clock pins on clk" }
 
 proc late_arrivals {pins scene} {
   set head "(clk ^) r "
@@ -33,7 +33,7 @@ proc late_arrivals {pins scene} {
     with_output_to_variable text { report_arrival -scene $scene -digits 2 $pin }
     set at [string first $head $text]
     if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
-      error "engine_clock: no clock arrival at [get_full_name $pin]"
+      error "clock_sinks: no clock arrival at [get_full_name $pin]"
     }
     lappend arrivals $late
   }
