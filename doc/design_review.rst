@@ -9,9 +9,9 @@ are named by their ``+test`` value.
 First review
 ------------
 
-====  ========  ===========================================  ==========================================  ==============================
+====  ========  ===========================================  ==========================================  ===============================
 id    severity  failing case                                 fix                                         covered by
-====  ========  ===========================================  ==========================================  ==============================
+====  ========  ===========================================  ==========================================  ===============================
 R1    serious   Throughput measured from the ready beat      ``block_cycles`` is 1024 plus the largest   ``workload`` (figures and the
                 fails at each row end, where two blocks      service time, a service starting at the     n + 2 assertion), goal in
                 become ready at once and the last waits      later of ready and the previous block's     sign-off
@@ -52,7 +52,7 @@ R13   minor     Ten engine macros along one edge cannot      Upright in mirrored
                 all face the logic.                          shared channels.
 R14   minor     The clock entry lies inside an engine and    ``clk`` enters at the south channel's       floorplan check, clock arrival
                 channel repeaters get no taps.               centre; channels carry no cells.            table (``make clock-arrival``)
-====  ========  ===========================================  ==========================================  ==============================
+====  ========  ===========================================  ==========================================  ===============================
 
 Second review
 -------------
@@ -83,19 +83,19 @@ Review of the routed design
 
 This review read both routed levels of run 8 and the repository around them.
 
-====  ========  ==========================================  ==========================================  ==============================
+====  ========  ==========================================  ==========================================  ===============================
 id    severity  finding                                     fix                                         covered by
-====  ========  ==========================================  ==========================================  ==============================
+====  ========  ==========================================  ==========================================  ===============================
 T1    minor     The six spare bits of the schedule token    The token is cut to 26 bits, and the        runs 9 and 11 (first rebuild
                 are unread engine inputs, fed by 24         station flops of the spare bits go with     of both levels after the
                 constant station flops.                     it. This is a change after the RTL freeze.  change), sign-off ``rtl``
-T2    minor     The engine has no layout picture, and the   Both levels' pictures are made at 1600 px   ``make route-engine route-top``
+T2    minor     The engine has no layout picture, and the   Both levels' pictures are made at 1800 px   ``make route-engine route-top``
                 top's is 640 px wide.                       by ``flow/picture.tcl`` and committed.
-T3    minor     The run table stops at run 4.              ``runs/index.rst`` lists every run that     ``runs/index.rst``
+T3    minor     The run table stops at run 4.               ``runs/index.rst`` lists every run that     ``runs/index.rst``
                                                             has a record.
 T4    minor     README figures do not name their run and    Each figure names its run and the commit    ``README.md``
                 commit.                                     it comes from.
 T5    minor     The README gives measured cell counts       The README states the 62,000 and 30,000     ``README.md``
                 without the specification's estimate or     cell estimates and why 8 columns is the
                 why MAC_COLUMNS is 8.                       nearest width that the memory plan allows.
-====  ========  ==========================================  ==========================================  ==============================
+====  ========  ==========================================  ==========================================  ===============================

@@ -1,5 +1,5 @@
 Run 11: top rebuilt on the new grid, balanced to the engines, hold repaired after routing
-=======================================================================================
+=========================================================================================
 
 ``make route-top gds-top`` (8 threads) on the 26-bit token RTL, against run 9's
 engine and its views, with the grid of run 10, the top's clock balancing

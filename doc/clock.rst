@@ -1,0 +1,107 @@
+Izoard-NLF clock distribution
+=============================
+
+Izoard-NLF has two clocks. ``clk`` (740.7 ps) runs the filter in both levels,
+and ``ring_clk`` (10 ns) runs the ring node at the top. Both trees are this
+block's own, built by the router's tree builder and balanced by the flow's
+scripts, so the chip takes each as a fixed insertion at the block's pins. The
+figures below are from run 11 (``make analysis`` on the routed top of run 11
+and the routed engine of run 9, flat, on extracted parasitics, derates
+included). The plan for each tree is in the specification (Izoard-NLF
+specification, section Clock tree plan).
+
+Engine tree
+-----------
+
+``clk`` enters the engine on M3 at the east end of its south edge, next to the
+top's spine. A ``BUFx16f_ASAP7_75t_SL`` root near the pin drives a tree of
+``BUFx12f_ASAP7_75t_SL`` buffers, 7 to 8 stages to a flop and 6 to 7 to an
+SRAM. Each clock gate is copied once for each 400 of its flops and placed
+among them (14 SLVT ``ICGx1`` cells in the tree, originals included). The ten SRAM clock pins are
+sinks of the balanced tree, and the post-route ECO sizes each SRAM's last
+buffer until the SRAM's arrival lies within 5 ps of the flops' mean. The clock
+wires run on M2 to M6 (11.0 mm, 16% of it on M6), the root nets at the tree
+builder's double spacing. Counts are from ``scripts/clock_tree.tcl`` and
+``scripts/clock_layers.py`` on the routed DEF.
+
+Top tree
+--------
+
+``clk`` enters the top on M5 at the centre of the south channel and runs north
+unbuffered to a ``BUFx16f_ASAP7_75t_SL`` root in the spine. The tree is built
+from ``BUFx12f_ASAP7_75t_SL`` (401 buffers), 11 to 13 stages to a flop, with
+19 clock-gate cells in the tree, originals and copies. The nine clock pins of the eight top macros are sinks of the
+tree. The four engine clock pins are padded (9 pad buffers) so that the middle
+of each engine view's insertion range, read from its ``min_clock_tree_path``
+and ``max_clock_tree_path`` tables at the pin's slew, lands on the median
+arrival of the top's flops. The clock wires run on M2 to M7 (23.1 mm).
+
+Arrivals
+--------
+
+Late arrival of the rising edge at every flop and SRAM clock pin, in ps, from
+``doc/clock_arrival.rst`` (run 11):
+
+=====================================  =====  =====  =====
+figure                                 SS     FF     limit
+=====================================  =====  =====  =====
+insertion, every ``clk`` sink          408.6  260.4  650
+skew across both levels                55.9   38.4   120
+skew in an engine, SRAMs included      19.9   12.7   60
+skew of the top's own sinks            42.8   28.0
+earliest engine clock pin              186.6  112.9
+latest engine clock pin                198.1  119.8
+``ring_clk`` insertion                 255.5  170.4  650
+=====================================  =====  =====  =====
+
+The plan's aims (40 ps in an engine, 90 ps across both levels) are met at both
+corners. The clock slew at the registers' clock pins is at most 27.9 ps at TT
+in the engine (sign-off run 12, limit 60 ps).
+
+Engine insertion for a parent
+-----------------------------
+
+A parent that places the engine on its own must budget the engine's insertion
+from its ``clk`` pin. Alone, on its extracted parasitics and with the derates,
+the routed engine (run 9, ``make clock-engine``) reads:
+
+======  =========  ==========  =========  ========  ========
+corner  flops min  flops mean  flops max  SRAM min  SRAM max
+======  =========  ==========  =========  ========  ========
+SS      204.2      214.9       224.1      212.5     218.5
+FF      134.4      139.8       147.2      135.5     141.2
+======  =========  ==========  =========  ========  ========
+
+The engine's Liberty views carry the same insertion without derates as
+``min_clock_tree_path`` and ``max_clock_tree_path`` tables on ``clk``
+(175.7 to 202.4 ps at SS at the slew of ``u_engine0``'s pin).
+
+Ring clock
+----------
+
+``ring_clk`` enters on the north edge over the west strip, where the ring node
+sits. Its tree has 2 ``BUFx16f`` and 104 ``BUFx12f`` buffers and 9
+clock-gate cells, 8 to 9 stages to each of its 2,334 flops. Only its insertion is held
+to a limit, since every path between the two clocks ends at a synchronizer or
+a qualified hold register (Izoard-NLF clock-domain crossings).
+
+Shift mode
+----------
+
+In ``shift`` both ``scan_en`` and ``scan_mode`` are 1 and both clocks run at
+10 ns. The test enable of every clock gate is then high, so every flop is
+clocked through the same tree as in ``func``, and the scan chains see the
+insertion and skew above. Chains never cross between the two clocks, so no
+lockup latch is needed.
+
+What the design assumes at the ``clk`` port
+--------------------------------------------
+
+- The port is driven by the equivalent of a ``BUFx2_ASAP7_75t_R`` with no
+  source latency. The tree, the port budgets and the figures above start at
+  the pin.
+- Jitter and the skew of the chip's clock between this block and its west and
+  east neighbours are covered by the uncertainty of 22 ps for setup and 10 ps
+  for hold. A larger skew between neighbours must be taken from the west
+  (330 ps) and east (300 ps) budgets, which count from the mean clock arrival
+  at this block's port registers.
