@@ -282,8 +282,18 @@ HANDOFF_SOURCES = $(ENGINE_VIEWS) $(TOP)/6_final.def $(TOP)/bump_sites.txt \
 # flow/final.tcl extracts with these rules.
 EXTRACTION_RULES := $(KIT)/rcx_patterns.rules
 
-.PHONY: handoff
-handoff: $(HANDOFF)/manifest.csv model-check
+.PHONY: handoff pins
+handoff: $(HANDOFF)/manifest.csv model-check pins
+
+# Pin tables of both levels for the integration note, from the routed DEFs.
+.PRECIOUS: doc/pins_top.rst doc/pins_engine.rst
+pins: doc/pins_top.rst doc/pins_engine.rst
+
+doc/pins_top.rst: $(TOP)/6_final.def scripts/pin_table.py
+	python3 scripts/pin_table.py --def $(TOP)/6_final.def --title "nlf_top pins" --out $@
+
+doc/pins_engine.rst: $(ENGINE)/6_final.def scripts/pin_table.py
+	python3 scripts/pin_table.py --def $(ENGINE)/6_final.def --title "nlf_engine pins" --out $@
 
 $(ENGINE)/6_final.func.sdc $(ENGINE)/6_final.shift.sdc: $(ENGINE)/6_final.odb
 $(TOP)/6_final.func.sdc $(TOP)/6_final.shift.sdc $(TOP)/6_final.def: $(TOP)/6_final.odb

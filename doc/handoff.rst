@@ -19,23 +19,23 @@ The run column gives the flow run that made the files of a hand-off.
 ==================  ===================================  =============================================  =====
 view                file in ``build/handoff``            generator                                      run
 ==================  ===================================  =============================================  =====
-engine abstract     ``nlf_engine/nlf_engine.lef``        ``flow/views.tcl`` in the SS session           run N
-engine timing       ``nlf_engine/nlf_engine_SS.lib``,    ``flow/views.tcl``, one session a corner       run N
+engine abstract     ``nlf_engine/nlf_engine.lef``        ``flow/views.tcl`` in the SS session           run 9
+engine timing       ``nlf_engine/nlf_engine_SS.lib``,    ``flow/views.tcl``, one session a corner       run 9
                     ``_TT.lib``, ``_FF.lib``
-engine netlist      ``nlf_engine/nlf_engine.v``          ``flow/final.tcl``                             run N
-engine parasitics   ``nlf_engine/nlf_engine_SS.spef``,   ``flow/final.tcl``, one extraction             run N
+engine netlist      ``nlf_engine/nlf_engine.v``          ``flow/final.tcl``                             run 9
+engine parasitics   ``nlf_engine/nlf_engine_SS.spef``,   ``flow/final.tcl``, one extraction             run 9
                     ``_TT.spef``, ``_FF.spef``
-engine constraints  ``nlf_engine/nlf_engine.func.sdc``,  ``flow/final.tcl`` from                        run N
+engine constraints  ``nlf_engine/nlf_engine.func.sdc``,  ``flow/final.tcl`` from                        run 9
                     ``.shift.sdc``                       ``constraints/nlf_engine.{func,shift}.sdc``
-engine layout       ``nlf_engine/nlf_engine.gds``        ``flow/gds.py``                                run N
-top layout          ``nlf_top/nlf_top.gds``              ``flow/gds.py``, with the engine's GDS merged  run N
-top placement       ``nlf_top/nlf_top.def``              ``flow/final.tcl``                             run N
-top netlist         ``nlf_top/nlf_top.v``                ``flow/final.tcl``                             run N
-top parasitics      ``nlf_top/nlf_top_SS.spef``,         ``flow/final.tcl``, one extraction             run N
+engine layout       ``nlf_engine/nlf_engine.gds``        ``flow/gds.py``                                run 9
+top layout          ``nlf_top/nlf_top.gds``              ``flow/gds.py``, with the engine's GDS merged  run 11
+top placement       ``nlf_top/nlf_top.def``              ``flow/final.tcl``                             run 11
+top netlist         ``nlf_top/nlf_top.v``                ``flow/final.tcl``                             run 11
+top parasitics      ``nlf_top/nlf_top_SS.spef``,         ``flow/final.tcl``, one extraction             run 11
                     ``_TT.spef``, ``_FF.spef``
-top constraints     ``nlf_top/nlf_top.func.sdc``,        ``flow/final.tcl`` from                        run N
+top constraints     ``nlf_top/nlf_top.func.sdc``,        ``flow/final.tcl`` from                        run 11
                     ``.shift.sdc``                       ``constraints/nlf_top.{func,shift}.sdc``
-top bump sites      ``nlf_top/nlf_top.bumps.txt``        ``flow/nlf_top/pdn.tcl``                       run N
+top bump sites      ``nlf_top/nlf_top.bumps.txt``        ``flow/nlf_top/pdn.tcl``                       run 11
 ==================  ===================================  =============================================  =====
 
 The engine's timing views are written from its routed database with the
@@ -47,8 +47,8 @@ clock-to-output arcs against ``clk``. The abstract blocks M1 to M6 over the
 whole engine and gives ``VDD`` and ``VSS`` as pins on M6. The top routes over
 the engines on M7 and above.
 
-On run 8 both netlists still hold the fill, decap and tap cells, with no
-connections, as the final stage writes them. The kit's SRAMs have no layout, so they stay empty
+Both netlists hold the fill, decap and tap cells, with no connections, as the
+final stage writes them. The kit's SRAMs have no layout, so they stay empty
 cells in both GDS files.
 
 Constraints
@@ -94,10 +94,10 @@ top placement       four ``nlf_engine`` components
 bump sites          ``VDD`` and ``VSS`` only, and the same sites as ``signoff/nlf_top.bumps.toml``
 ==================  =================================================================================
 
-On run 8 the engine views carry 734 signal pins. The six top bits of
-``wt_token``, which the schedule token no longer uses, have no load and no arc.
-The top's GDS holds the engine with 524,332 instances and 371,105 shapes, as the
-engine's own does. The bump sites give 91 ``VDD`` and 91 ``VSS`` feed points.
+On runs 9 and 11 the engine views carry 728 signal pins, every input with an
+arc. The top's GDS holds the engine with 524,418 instances and 371,063 shapes,
+as the engine's own does. The bump sites give 1,664 ``VDD`` and 1,456 ``VSS``
+feed points, 16 for each bump (``build/handoff/manifest.csv``).
 
 Engine views against flat timing
 --------------------------------
@@ -125,11 +125,11 @@ budget out.
 
 .. include:: model_check.rst
 
-The figures are from run 8. Every timed group agrees within 2.9 ps for setup
-and 0.6 ps for hold. ``scan_en`` has no arc in the views, because the functional
+The figures are from runs 9 and 11. Every timed group agrees within 3.6 ps for
+setup and 1.3 ps for hold. ``scan_en`` has no arc in the views, because the functional
 constraints that the views are written from hold it at 0. Its paths into the
-engines in ``shift`` are timed only flat, where they keep 2,424.5 ps of setup and
-337.7 ps of hold slack.
+engines in ``shift`` are timed only flat, where they keep 2,289.3 ps of setup and
+169.6 ps of hold slack.
 
 Tolerance
 ~~~~~~~~~
@@ -180,18 +180,18 @@ Scan chains of the handed-off netlists
 
 ``make check-scan`` (``doc/checks.rst``) simulates the shift of every chain on
 the netlists that are handed off, ``6_final.v`` of each level, with the engine's
-in all four engines of the top. On run 8:
+in all four engines of the top. On runs 9 and 11:
 
 =========  ======  =====  =====================================================
 level      chains  flops  chains and their lengths
 =========  ======  =====  =====================================================
 engine     8       7221   8 of 902 or 903 flops
-top        40      41066  32 through the engines (902 or 903), 6 on ``clk``
-                          (1641 or 1642), 2 on ``ring_clk`` (1166)
+top        40      41042  32 through the engines (902 or 903), 6 on ``clk``
+                          (1637 or 1638), 2 on ``ring_clk`` (1166)
 =========  ======  =====  =====================================================
 
-Every chain shifted its pattern bit for bit. A copy of the engine's netlist with
-the ``SI`` of one flop of chain 6 left unconnected failed
+Every chain shifted its pattern bit for bit. A copy of run 8's engine netlist
+with the ``SI`` of one flop of chain 6 left unconnected failed
 (``runs/scan_cut_chain.txt``).
 
 Not covered
