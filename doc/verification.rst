@@ -295,11 +295,16 @@ stage) or of ``results_valid``    gates are open throughout and the stations hol
                                   0. The four-column run fails on it (1,024 of 1,024
                                   beats of block 0 differ), but sign-off elaborates
                                   the mutants at eight columns only.
-bit 0 of the QP plane's last      ``plane_carry_row`` is shifted left by one, so its
-sum row inverted                  bit 0 is always 0. Bit 0 of ``plane_total`` is then
-                                  bit 0 of the sum row and carries nothing into bit 1,
-                                  and ``>>> 2`` drops it. The argument is the proof;
-                                  no runnable script for it is committed.
+bit 0 of the QP plane's last      An equivalent mutant. ``plane_carry_row`` is shifted
+sum row inverted                  left by one, so its bit 0 is always 0. Bit 0 of
+                                  ``plane_total`` is then bit 0 of the sum row and
+                                  carries nothing into bit 1, and ``>>> 2`` drops it.
+                                  ``scripts/qp_plane_proof.py`` (a CI step) proves it
+                                  over all 4,194,304 plane inputs (QP, gain and bias)
+                                  on a model of the module's carry-save rows, which it
+                                  first checks against ``clip((q g + 4 o) >>> 2)``.
+                                  With bit 2 inverted instead it fails (969,467
+                                  planes differ).
 ================================  =====================================================
 
 The distributor's gate enable stuck at 1, an engine's ``hold_count`` bit 5

@@ -32,6 +32,7 @@ step model python3 -m unittest discover -s model
 step cases python3 model/make_cases.py
 step cases_committed git diff --exit-code --stat tests/cases
 step columns4 tools/bench_columns4.sh
+step qp_plane python3 scripts/qp_plane_proof.py
 
 # FUNCTION AT BOTH LEVELS, BESIDE THE FLOW
 step top_function signoff run signoff/nlf_top.toml --only lock,design,bench,mutants,coverage --out build/ci/top_function &
