@@ -229,6 +229,20 @@ $(TOP)/place.png: $(TOP)/3_place.odb
 
 $(eval $(call backend,top,$(TOP),nlf_top,$(TOP_MACROS),$(ENGINE)/nlf_engine.lef,$(ENGINE)/nlf_engine_SS.lib,$(ENGINE)/nlf_engine_FF.lib,$(ENGINE)/6_final.gds))
 
+# Clock tree survey of both routed levels: stages by cell, sink levels and the
+# clock wire by layer (doc/clock.rst).
+.PHONY: clock-survey
+clock-survey: $(ENGINE)/6_final.odb $(TOP)/6_final.odb
+	@DEF_FILE=$(ENGINE)/6_final.def CLOCK_PORT=clk OUT_FILE=$(ENGINE)/clock_tree.txt \
+	LEFS="$(KIT_LEFS) $(call macro_lefs,$(ENGINE_MACROS))" $(call run_picture,scripts/clock_tree.tcl,$(ENGINE)/clock_tree.log)
+	@for clock in clk ring_clk; do \
+	  DEF_FILE=$(TOP)/6_final.def CLOCK_PORT=$$clock OUT_FILE=$(TOP)/clock_tree_$$clock.txt \
+	  LEFS="$(KIT_LEFS) $(call macro_lefs,$(TOP_MACROS)) $(ENGINE)/nlf_engine.lef" \
+	  $(call run_picture,scripts/clock_tree.tcl,$(TOP)/clock_tree.log) || exit 1; done
+	python3 scripts/clock_layers.py $(ENGINE)/6_final.def > $(ENGINE)/clock_layers.txt
+	python3 scripts/clock_layers.py $(TOP)/6_final.def > $(TOP)/clock_layers.txt
+	@cat $(ENGINE)/clock_tree.txt $(ENGINE)/clock_layers.txt $(TOP)/clock_tree_clk.txt $(TOP)/clock_tree_ring_clk.txt $(TOP)/clock_layers.txt
+
 # The top's own sinks, without the engines, and its hold margins.
 .PHONY: clock-top
 clock-top: $(TOP)/6_final.odb

@@ -21,8 +21,8 @@ among them (14 SLVT ``ICGx1`` cells in the tree, originals included). The ten SR
 sinks of the balanced tree, and the post-route ECO sizes each SRAM's last
 buffer until the SRAM's arrival lies within 5 ps of the flops' mean. The clock
 wires run on M2 to M6 (11.0 mm, 16% of it on M6), the root nets at the tree
-builder's double spacing. Counts are from ``scripts/clock_tree.tcl`` and
-``scripts/clock_layers.py`` on the routed DEF.
+builder's double spacing. Counts are from ``make clock-survey``
+(``scripts/clock_tree.tcl`` and ``scripts/clock_layers.py`` on the routed DEFs).
 
 Top tree
 --------
@@ -34,7 +34,8 @@ from ``BUFx12f_ASAP7_75t_SL`` (401 buffers), 11 to 13 stages to a flop, with
 tree. The four engine clock pins are padded (9 pad buffers) so that the middle
 of each engine view's insertion range, read from its ``min_clock_tree_path``
 and ``max_clock_tree_path`` tables at the pin's slew, lands on the median
-arrival of the top's flops. The clock wires run on M2 to M7 (23.1 mm).
+arrival of the top's flops. The clock wires of both clocks run on M2 to M7
+(23.1 mm in all).
 
 Arrivals
 --------
