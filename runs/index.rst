@@ -16,10 +16,17 @@ run    level and stage           setup WNS   TNS        hold    GR       DRC    
 6      top, route                +18.5       0          +5.8    none     0         56314  9133
 7      engine, sign-off          +15.9       0          +5.8    --       0         38597  5885
 8      top, sign-off             +15.1       0          +6.2    --       0         56314  8808
+9      engine, route and ECO     +9.9        0          +9.9    none     0         38238  5932
+10     top grid on run 8         --          --         --      --       --        --     --
+11     top, route and ECO        +74.5       0          +9.0    none     0         55098  9037
+12     engine, sign-off          +12.2       0          +9.2    --       0         38238  5847
 =====  ========================  ==========  =========  ======  =======  ========  =====  ================
 
 Hold is the worst of SS and FF. Sign-off rows take their figures from the
-sign-off report, the others from the flow's stage records.
+sign-off report, the others from the flow's stage records. Global-route
+overflow counts edges over their real capacity; the router also reports edges
+over the adjusted capacity, which still have free tracks. Run 10 rebuilt only
+the power grid of run 8's routed top, for the static drop.
 
 Records
 -------
@@ -35,4 +42,8 @@ run  record                                      decided
 6    ``r06_both_levels_routed.rst``              SRAM clock pins on the register tree
 7    ``r07_engine_signoff_pass.rst``             engine signed off
 8    ``r08_top_signoff.rst``                     top IR drop found, listed as open
+9    ``r09_engine_clock_hold.rst``               SRAM pins as tree sinks, post-route ECO
+10   ``r10_top_ir.rst``                          M8 and M9 mesh, bumps fed over their pads
+11   ``r11_top_rebuild.rst``                     top balanced to the engine views
+12   ``r12_engine_signoff.rst``                  engine signed off on the new layout
 ===  ==========================================  ==================================
