@@ -1,0 +1,74 @@
+Izoard-NLF hold closure
+=======================
+
+Hold is closed at each level in three steps: the clock-tree stage repairs it on
+estimated wires, the global-route stage again on the global routes, and the
+post-route ECO (``flow/eco.tcl``, stage ``5_3_eco``) on the extracted wires of
+the routed database, in all four scenes (``func`` and ``shift`` at SS and FF)
+with a margin of 5 ps. Ends that the repair leaves get a ``BUFx2`` at the pin,
+and setup at SS is repaired again if the hold buffers cost it. The figures
+below are from the routed engine of run 9 and the routed top of run 11.
+
+Hold slack
+----------
+
+Worst hold slack in ps, on extracted parasitics with the derates, from
+``make clock-engine``, ``make clock-top`` and the flat runs of ``make analysis``:
+
+==============  =========  ==========  =========  ==========
+level           func, SS   shift, SS   func, FF   shift, FF
+==============  =========  ==========  =========  ==========
+``nlf_engine``  +24.5      +24.5       +9.9       +9.9
+``nlf_top``     +27.3      +27.3       +9.0       +9.0
+flat            +27.3      +27.3       +9.0       +9.0
+==============  =========  ==========  =========  ==========
+
+At FF two ends of each level lie within 10 ps of zero in ``func`` and two in
+``shift``. Flat, the worst hold inside an engine is +9.9 ps at FF, the same as
+the engine alone, and the top's own paths set the flat figure. Sign-off reads
+the engine's hold as +9.2 ps (run 12), at a scan input whose budget it takes
+from the engine's configuration.
+
+Hold buffers
+------------
+
+A hold buffer counts as scan shift when every load it drives is a scan input
+(``SI``), and as functional otherwise. Area is over all standard cells of the
+level.
+
+==============  ========================  ========================  ==========
+level           functional                scan shift                in all
+==============  ========================  ========================  ==========
+``nlf_engine``  1,619 cells, 139.7 um2    866 cells, 66.6 um2       3.5%
+``nlf_top``     1,172 cells, 92.1 um2     2,165 cells, 174.7 um2    3.0%
+==============  ========================  ========================  ==========
+
+Both stay under the limit of 7% and the plan's aim of 5%. The project's own
+check (``make check-hold-slvt``) reads the top at 3.06% from its DEF.
+
+Engine border
+-------------
+
+Every engine port keeps a minimum delay of 20 ps on each side of the border
+(``signoff/nlf_engine.toml``): the engine meets hold for an input that changes
+20 ps after the clock reaches its registers, and the top for an output that
+changes 20 ps after. Flat, the border paths keep at least +27.7 ps of hold at
+FF in ``func`` and +24.8 ps in ``shift`` (``doc/port_budgets.rst``), so each
+side keeps its 20 ps.
+
+Abutted interfaces
+------------------
+
+The west and east minimum delays are 0 ps against the mean clock arrival at
+this block's port registers:
+
+- West: a beat on ``west_*`` must stay at the pins until the clock edge has
+  reached this block's west port registers, that is at least 0 ps after their
+  mean arrival. The west neighbour must therefore launch from a clock that
+  arrives no earlier than ours, less its own clock-to-output and wire.
+- East: ``east_*`` changes no earlier than the mean arrival at this block's
+  east port registers plus their clock-to-output. The east neighbour must
+  capture with a hold requirement of at most that.
+
+The port registers' clock arrival, which the neighbours must budget against,
+is given with the release figures (Izoard-NLF release 1.0).
