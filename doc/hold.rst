@@ -70,5 +70,7 @@ this block's port registers:
   east port registers plus their clock-to-output. The east neighbour must
   capture with a hold requirement of at most that.
 
-The port registers' clock arrival, which the neighbours must budget against,
-is given with the release figures (Izoard-NLF release 1.0).
+The mean clock arrival at the 145 west and east port registers is 355.0 ps at
+SS, 269.2 ps at TT and 224.0 ps at FF after the edge at the ``clk`` pin, with
+23.5 ps of spread at SS (sign-off run 13). A neighbour clocked from the same
+chip tree must budget its hold against these arrivals.

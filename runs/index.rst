@@ -20,6 +20,7 @@ run    level and stage           setup WNS   TNS        hold    GR       DRC    
 10     top grid on run 8         --          --         --      --       --        --     --
 11     top, route and ECO        +74.5       0          +9.0    none     0         55098  9037
 12     engine, sign-off          +12.2       0          +9.2    --       0         38238  5847
+13     top, sign-off             +78.7       0          +8.8    --       0         55098  8712
 =====  ========================  ==========  =========  ======  =======  ========  =====  ================
 
 Hold is the worst of SS and FF. Sign-off rows take their figures from the
@@ -46,4 +47,5 @@ run  record                                      decided
 10   ``r10_top_ir.rst``                          M8 and M9 mesh, bumps fed over their pads
 11   ``r11_top_rebuild.rst``                     top balanced to the engine views
 12   ``r12_engine_signoff.rst``                  engine signed off on the new layout
+13   ``r13_top_signoff.rst``                     top signed off
 ===  ==========================================  ==================================

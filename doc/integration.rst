@@ -1,0 +1,116 @@
+Izoard-NLF integration note
+===========================
+
+Izoard-NLF is delivered as one hard macro, ``nlf_top``, 527.15 x 329.40 um,
+with four copies of the hardened engine ``nlf_engine`` inside. It abuts the
+encode engine's reconstruction block on the west and its entropy coder on the
+east, sits on the register ring on the north, and takes clock, resets and scan
+on the south. The views that the chip takes are listed in the hand-off note
+(Izoard-NLF hand-off views). Figures name the run that made them.
+
+Pins
+----
+
+Each pin group's edge, layer and position range, from the routed DEF of run 11
+(``make pins``):
+
+.. include:: pins_top.rst
+
+The west and east buses sit on M4 at the abutment edges, facing the
+neighbours' pins. The ring and the south pins sit on M5. The engine's own
+pins, for a parent that places the engine alone, are in ``doc/pins_engine.rst``.
+
+Abutment timing
+---------------
+
+Budgets count from the mean clock arrival at this block's port registers, so
+the chip's clock skew between neighbours must fit inside them.
+
+=====================  ==========  ==========  =============================================
+interface              max delay   min delay   meaning
+=====================  ==========  ==========  =============================================
+``west_*`` in          330 ps      0 ps        the west neighbour's clock-to-output and wire
+``east_*`` out         300 ps      0 ps        what the east neighbour's capture may take
+``ring_in_*`` in       5 ns        0 ps        against ``ring_clk`` (10 ns)
+``ring_out_*`` out     5 ns        0 ps        against ``ring_clk``
+=====================  ==========  ==========  =============================================
+
+The hold terms of the abutted interfaces are set out in the hold closure note
+(Izoard-NLF hold closure, section Abutted interfaces).
+
+Power
+-----
+
+- Supplies: VDD and VSS, 0.7 V at TT. The top grid ends in M8 and M9 straps
+  2 um wide, at 10.8 um (M8) and 8 um (M9) for each rail, over the whole die.
+- Bumps: 16 um pads on a 40 um lattice for each rail, the two rails offset by
+  20 um in x and y, 104 VDD and 91 VSS bumps. Their centres and the feed
+  points on the M9 straps are in ``signoff/nlf_top.bumps.toml`` (generated
+  from the grid by ``scripts/bump_sources.py``) and in the hand-off's
+  ``bump_sites.txt``.
+- Current: the workload draws 337.2 mW at TT (sign-off run 13), about 0.48 A
+  on each rail.
+- Static drop: the top's share 1.51% on VDD and 1.54% on VSS (run 13), the
+  engine's own share 0.31% and 0.33% (run 12), so 1.82% and 1.88% in all
+  against a budget of 3%.
+
+Reset
+-----
+
+Both resets are active low and assert asynchronously. At power-up both clocks
+must run while both resets are held, and ``scan_mode`` must be 0, because in
+test mode it keeps the synchronized resets released. The resets can be
+released in either order.
+
+==============  ===============  ==========================================
+reset           minimum length   clock that must run during it
+==============  ===============  ==========================================
+``rst_n``       100 ns           ``clk``, and ``ring_clk`` for four cycles
+``ring_rst_n``  40 ns            ``ring_clk``
+==============  ===============  ==========================================
+
+What each reset clears and keeps is in the interface note (Izoard-NLF
+interface, section Resets).
+
+Scan
+----
+
+Full scan with 40 chains, every flop except the reset synchronizers.
+``scan_mode`` = 1 holds the synchronized resets released, and ``scan_en`` = 1
+shifts. Shift runs at 100 MHz on both clocks.
+
+========  ======================  ============  ===================================
+chains    ports                   clock         flops a chain
+========  ======================  ============  ===================================
+0 to 31   ``scan_in[0..31]``,     ``clk``       902 or 903, one engine chain each
+          ``scan_out[0..31]``                   (chain ``8q + i`` is chain ``i`` of
+                                                ``u_engineQ``)
+32 to 37  ``scan_in[32..37]``,    ``clk``       1,637 or 1,638, the top's ``clk``
+          ``scan_out[32..37]``                  flops
+38, 39    ``scan_in[38..39]``,    ``ring_clk``  1,166, the ring node's flops
+          ``scan_out[38..39]``
+========  ======================  ============  ===================================
+
+The scan cells have only an inverting output, so a chain with an odd count of
+flops inverts. The chain shift test (``make check-scan``) shows every chain end
+to end on the final routed netlists (runs 9 and 11): 41,042 scan flops in
+all, 7,221 in each engine.
+
+Ring register map
+-----------------
+
+The register map behind the ring, with every field and its reset, is in the
+interface note (Izoard-NLF interface, section Registers).
+
+Keep-outs
+---------
+
+- The block uses every metal layer from M1 to M9 over its whole area. The chip
+  must route nothing over it and place no cell inside it.
+- The bumps land on the block's M9 straps at the listed sites.
+
+Open items
+----------
+
+The open items of the release stand in the release note (Izoard-NLF release
+1.0, section Open items).
