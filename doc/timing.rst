@@ -43,25 +43,26 @@ refuses such a run.
 Results
 ~~~~~~~
 
-The figures below are from the routed and extracted top (``6_final``) against
-the routed and extracted engine, with ``make analysis``.
+The figures below are from the routed and extracted top of run 11 against the
+routed and extracted engine of run 9, with ``make analysis``.
 
 =============  ==========  ===========  ===========  ===========  ==========  ==========
 scene          check       flat WNS     in engines   in the top   border      by level
 =============  ==========  ===========  ===========  ===========  ==========  ==========
-func SS        setup       12.4         12.4         33.4         115.7       12.4, 18.5
-func SS        hold        22.9         22.9         24.9         86.2        20.0, 24.9
-func FF        hold        5.8          6.7          5.8          41.0        6.7, 5.8
-shift SS       setup       2424.5       over 200     over 200     over 200    3276.0, 2593.6
-shift SS       hold        22.9         22.9         24.9         73.7        20.0, 24.9
-shift FF       hold        5.8          6.7          5.8          29.9        6.7, 5.8
+func SS        setup       9.9          9.9          74.5         146.9       9.9, 74.5
+func SS        hold        27.3         28.8         27.3         98.3        24.5, 27.3
+func FF        hold        9.0          9.9          9.0          27.7        9.9, 9.0
+shift SS       setup       2289.3       over 200     over 200     over 200    3139.5, 2554.7
+shift SS       hold        27.3         28.8         27.3         77.5        24.5, 27.3
+shift FF       hold        9.0          9.9          9.0          24.8        9.9, 9.0
 =============  ==========  ===========  ===========  ===========  ==========  ==========
 
 All figures are in ps. The last column gives each level's own slack from its
 ``6_final`` stage record, the engine's first. No setup or hold path fails flat.
 Flat setup inside the engines equals the engine's own, and the border paths keep
-over 100 ps of setup, so the 60/40 split of the engine ports leaves room on both
-sides. Hold at FF has the thinnest margin, 5.8 ps at the top's own registers.
+over 140 ps of setup, so the 60/40 split of the engine ports leaves room on both
+sides. Hold at FF has the thinnest margin, 9.0 ps at the top's own registers,
+and the border keeps at least 24.8 ps, above the 20 ps that each side budgets.
 
 Clock arrival
 -------------
@@ -82,15 +83,15 @@ all of them at both levels (limit 120 ps).
 
 .. include:: clock_arrival.rst
 
-Insertion meets the limit at both corners, 426.5 ps at SS. Two limits are
-missed at SS. Inside every engine the skew is 75.1 ps against 60: the flops
-spread over 36 ps, but two SRAMs (``u_input_buffer`` macro 0 and
-``u_line_buffer3``) are clocked about 30 ps ahead of the flops, because their
-clock buffers were matched on placement estimates that the long clock wires do
-not follow after extraction. Across the levels the skew is 129.2 ps against 120,
-from those early engine SRAMs at 297 ps to the top's west-strip SRAMs at
-426.5 ps. The top's distributor clock gate no longer drives the SRAM clock
-buffers, which removed the 237.5 ps of skew seen at the clock-tree stage.
+Every limit is met at both corners (run 11): insertion is 408.6 ps at SS,
+the skew inside an engine 19.9 ps with its ten SRAMs, and the skew across both
+levels 55.9 ps. Run 8 had missed two of them, 75.1 ps inside each engine and
+129.2 ps across the levels, because two SRAMs of every engine hung on the
+register tree by placement estimates were clocked 30 ps early. The SRAM pins
+are now sinks of the balanced tree, the ECO evens their last buffers on the
+extracted wires, and the top pads each engine pin to the middle of the
+engine's insertion range (Izoard-NLF clock distribution). ``ring_clk`` is held
+to the insertion limit only.
 
 Engine port budgets
 -------------------
