@@ -243,6 +243,15 @@ clock-survey: $(ENGINE)/6_final.odb $(TOP)/6_final.odb
 	python3 scripts/clock_layers.py $(TOP)/6_final.def > $(TOP)/clock_layers.txt
 	@cat $(ENGINE)/clock_tree.txt $(ENGINE)/clock_layers.txt $(TOP)/clock_tree_clk.txt $(TOP)/clock_tree_ring_clk.txt $(TOP)/clock_layers.txt
 
+# Drop maps of the top's rails from the last sign-off run's voltage files.
+.PHONY: ir-maps
+IR_RUN ?= run13
+ir-maps: build/signoff/nlf_top/ir/VDD.voltage.csv build/signoff/nlf_top/ir/VSS.voltage.csv
+	python3 scripts/drop_map.py build/signoff/nlf_top/ir/VDD.voltage.csv doc/ir/top_vdd_$(IR_RUN).png \
+	  --volts 0.7 --die 527.148 329.4 --macros 'u_engine[0-3]'
+	python3 scripts/drop_map.py build/signoff/nlf_top/ir/VSS.voltage.csv doc/ir/top_vss_$(IR_RUN).png \
+	  --volts 0 --die 527.148 329.4 --macros 'u_engine[0-3]'
+
 # The top's own sinks, without the engines, and its hold margins.
 .PHONY: clock-top
 clock-top: $(TOP)/6_final.odb

@@ -44,7 +44,9 @@ cells of both levels           172,663                173,826
 =============================  =====================  =====================
 
 The drop of the top's share and the engine's share (run 12) add up to 1.82% on
-VDD and 1.88% on VSS, against 3%. The mutants of the top by its own bench are
+VDD and 1.88% on VSS, against 3%. The maps of both rails from this run's
+voltage files are ``doc/ir/top_vdd_run13.png`` and ``doc/ir/top_vss_run13.png``
+(``make ir-maps``), beside run 8's and the scratch layout of run 10. The mutants of the top by its own bench are
 96.7% over all modules and 95% in control logic; the two survivors are the QP
 plane's bit 0, an equivalent mutant, and the lost reset of an engine's
 ``ctl_valid`` (Izoard-NLF verification, section Mutants that survive).
