@@ -7,59 +7,106 @@ engines, chooses one of nine filter candidates by rate and distortion, and sends
 the filtered block east. It is built on ASAP7 at 1.35 GHz, with 48 SRAMs, as a
 top (`nlf_top`) and four copies of one engine (`nlf_engine`).
 
-![Placed top](doc/layout_top.png)
+![Routed top](doc/layout_top.png)
 
-The design is **not signed off**. The engine, `nlf_engine`, passes its whole
-sign-off run (SIGNOFF PASS, run 7). The top passes 28 of its checks, DRC, LVS,
-slack at every corner and mode, crossings, equivalence and its check of the
-engine level among them, and fails only the static IR drop: 13.4% against
-2.5% (run 8). That miss and the skew at the SRAM clock pins, which a project
-check measures, stand in `signoff/pending`.
+![Routed engine](doc/layout_engine.png)
 
-RTL freeze: the RTL in `rtl/` is frozen as of commit `a8b0225`. From here on an
-RTL change needs a reason from a report, a review or a failing test.
+## Status
 
-## Targets
+| level | sign-off | run | layout from commit |
+|---|---|---|---|
+| `nlf_engine` | SIGNOFF PASS, 28 checks | run 12 on run 9's layout | `e5550d1` |
+| `nlf_top` | SIGNOFF PASS, 29 checks | run 13 on run 11's layout | `e5550d1` |
 
-Figures are from the build named in the last column (`runs/` has each record);
+The sign-off command of this machine (`signoff`) is the project's sign-off, and
+only its SIGNOFF PASS counts. `signoff/pending` is empty. Release 1.0 is
+described in `doc/release.rst`.
+
+RTL freeze: the RTL in `rtl/` was frozen at commit `a8b0225`. One change
+followed, from the design review of the routed design (finding T1 in
+`doc/design_review.rst`): the schedule token lost its six spare bits at commit
+`0a53bfe`. Run 9 and run 11 are the first builds of both levels after it.
+
+## Figures
+
+Each figure names the run that made it; `runs/index.rst` lists the runs and
+their records. Every layout figure comes from the flow at commit `e5550d1`, and
 every figure through an SRAM rests on its typical-only view and is an estimate.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 740.7 ps | engine +15.9 ps (r07), top +15.1 ps (r08), flat +12.4 ps | r07, r08 |
-| hold at SS and FF | 0 | engine +5.8 ps (r07), top +6.2 ps (r08), flat +5.8 ps at FF | r07, r08 |
-| block period x MAC columns | 704,000 | 387,560 (48,445 x 8) | bench `workload` |
+| core clock, setup at SS | 740.7 ps | engine +12.2 ps (sign-off), top +78.7 ps (sign-off), flat +9.9 ps | 12, 13, 11 |
+| hold at SS and FF | 0 | engine +9.2 ps (sign-off), top +8.8 ps (sign-off), flat +9.0 ps at FF | 12, 13, 11 |
+| block period x MAC columns | 704,000 | 387,560 (48,445 x 8); 370,908 (92,727 x 4) at four columns | bench `workload`, CI `columns4` |
 | latency x MAC columns | 2,112,000 | 1,083,368 (135,421 x 8) | bench `workload` |
-| weight read to MAC operand | 5 cycles | 4 in every engine copy | `make check-weight-path` |
-| engine utilization | 62% | 62.6% routed | r06 |
-| outline | about 1.6:1 | 527.15 x 329.40 um, 1.60:1; engine 205.04 x 104.49 um | r03 |
-| channels | 12 um | 12 um | `make check` |
-| clock insertion | 650 ps | 426.5 ps at SS, 281.9 ps at FF, at every flop and SRAM pin of both levels | `make analysis` |
-| skew in an engine | 60 ps | 34.1 ps at the registers (r07); 75.1 ps with the SRAM clock pins, open | `make analysis` |
-| skew over both levels | 120 ps | 129.2 ps at SS with every SRAM pin, open | `make analysis` |
-| hold buffers | 7% of cell area | engine 4.5%, top 5.1% | `make check-hold-slvt` |
-| SLVT cells | 32% | engine 13.8%, top 8.3% | `make check-hold-slvt` |
-| IR drop, engine | 0.5% | 0.36% | r07 |
-| IR drop, top | 2.5% | 13.4% VDD, 11.2% VSS, open | r08 |
-| engine cells | 124,000 (locked) | 33,306 synthesized, 38,597 routed | r01, r06 |
-| top cells | 60,000 (locked) | 39,513 synthesized, 56,314 routed | r01, r06 |
-| coverage | 90% lines and branches | 99.4% and 97.7% | sign-off `coverage` |
-| mutants | 26 of 30, 14 of 20 | passed at both levels | sign-off `mutants` |
-| power on the workload | about 0.3 W planned | 337.2 mW in all, 71.1 mW an engine | r07, r08 |
-| equivalence | | routed engine and routed top equal to their RTL | `make eq-engine eq-top` |
+| weight read to MAC operand | 5 cycles | 4 in every engine copy | `make check-weight-path`, 11 |
+| clock insertion | 650 ps | 408.6 ps at SS, 260.4 ps at FF; `ring_clk` 255.5 ps | 11, `make analysis` |
+| skew in an engine, SRAMs included | 60 ps (plan 40) | 19.9 ps at SS, 12.7 ps at FF | 11, `make analysis` |
+| skew over both levels | 120 ps (plan 90) | 55.9 ps at SS, 38.4 ps at FF | 11, `make analysis` |
+| hold buffers | 7% of cell area (plan 5%) | engine 3.5%, top 3.0% | 9, 11 |
+| SLVT cells | 32% | engine 12.2%, top 7.5% | 9, 11 |
+| IR drop, engine share | 0.5% | 0.31% VDD, 0.33% VSS, fed where the top's straps land | 12 |
+| IR drop, top share | 2.5% (plan 2.0%) | 1.51% VDD, 1.54% VSS; with the engine's, 1.82% and 1.88% of 3% | 13 |
+| engine utilization | 62% | 62.4% routed | 9 |
+| engine cells | 124,000 (locked) | 33,621 synthesized, 38,238 routed | 9, 12 |
+| top cells | 60,000 (locked) | 39,388 synthesized, 55,098 routed | 11, 13 |
+| outline | 173,650 um2 (goal) | 527.15 x 329.40 um, 1.60:1; engine 205.04 x 104.49 um | 11, 9 |
+| power on the workload | about 0.3 W planned | 337.2 mW in all, 71.2 mW an engine | 12, 13 |
+| coverage | 90% lines and branches | top 99.4% and 98.0%, engine 100% and 96.4% | 12, 13 |
+| mutants | 85% of all, 70% in control | top 96.7% and 95%, engine 96.7% and 70.0% by the design bench (75% with the second bench) | 12, 13 |
+| engine views against flat timing | 10 ps | 3.6 ps setup at SS, 1.3 ps hold at FF | 11, `make model-check` |
+| equivalence | | routed engine and routed top equal to their RTL | 12, 13, `make eq` |
+
+### Cell count
+
+The specification estimated 62,000 cells an engine and 30,000 at the top,
+about 280,000 in all. Synthesis gives 33,621 cells an engine and 39,388 at the
+top (173,872 in all), and the routed levels hold 38,238 and 55,098 cells
+(runs 9 and 11). The engine comes out at about half the estimate at the same
+eight MAC columns (run 1 gives the breakdown). More columns would bring it
+closer, but MAC_COLUMNS = 8 is the nearest width to the estimate that the
+memory plan allows: two 64 x 256 weight macros give 512 bits a cycle, which is
+8 columns x 8 inputs x 8 bits, so 10 columns would need 640. The only other
+width that the plan supports is 4, which would move further from the estimate
+and which the bench runs in CI.
+
+## Open items
+
+- Release bars: RELEASE_STATUS
+- Surviving mutants (Izoard-NLF verification, section Mutants that survive).
+  The lost reset of an engine's `ctl_valid` or `results_valid` cannot show at
+  any port under a legal reset, which flushes the pipeline. The deterministic
+  reset from a busy state is the `decisions` run, which resets in mid-block
+  with all seven pipeline valids set and checks every port after; no run of
+  its own was added, and these mutants survive. The bias beat's `part` stuck at
+  0 is caught by the four-column CI run only, since sign-off builds its mutants
+  at eight columns. Bit 0 of the QP plane's sum row is an equivalent mutant,
+  proved over all 4,194,304 plane inputs by `scripts/qp_plane_proof.py`.
+- The quiet-core checks of the clock-gate and SRAM enables run in a second
+  bench on the RTL only, so they do not count at a release.
+- Sign-off's DRC samples the die: 47 of the engine's 231 windows and 350 of
+  the top's 1,749 on each run.
+- Equivalence of the routed top rests on the clock-gate copies powering up
+  alike, which is not proved before the first reset (`doc/checks.rst`).
+- The engine's timing views are written from the functional constraints only,
+  so shift timing through the engines is judged flat. Each level's three SPEF
+  files are one extraction, because the kit's extraction rules hold one
+  corner.
+- The engine has no bench of its own; its sign-off runs the top bench
+  through `u_engine0` to `u_engine3`.
 
 ## Layout of the repository
 
 | folder | content |
 |---|---|
-| `doc/` | specification (`plan.rst`), interface, schedule, distributor, crossings, verification, checks, design review |
+| `doc/` | specification (`plan.rst`), interface, schedule, distributor, crossings, verification, checks, timing, clock, hold, hand-off, integration, release, design review |
 | `rtl/` | SystemVerilog, one module per file |
 | `model/` | bit-exact reference model and the case generator |
 | `tb/`, `tests/` | testbench, macro models, generated cases, scan test |
 | `constraints/` | SDC for each level and mode |
-| `flow/` | floorplan, power grid, placement, clock tree and view scripts |
-| `scripts/` | own checks for targets that sign-off does not measure |
-| `signoff/` | sign-off configurations, locked limits and open items |
+| `flow/` | floorplan, power grid, placement, clock tree, routing, ECO and view scripts |
+| `scripts/` | own checks and tables for targets that sign-off does not measure |
+| `signoff/` | sign-off configurations, locked limits, generated feed points, open items |
 | `runs/` | run table and a record of each run that decided something |
 | `tools/` | which tool runs each step, their versions and command lines |
 
@@ -71,13 +118,21 @@ sign-off.
 
     make route-engine gds-engine views-engine  # the engine to GDS and its views
     make route-top gds-top                     # the top to GDS
-    make check own-checks                      # floorplan, scan and own targets
+    make signoff                               # both levels, sign-off at each, own checks
+    make handoff                               # the views the chip takes (doc/handoff.rst)
+    make analysis                              # flat timing and the clock arrival table
     .ci/run                                    # the test command
 
-The test command runs the model's self-test, sign-off's lock, design, bench and
-mutants checks at both levels, the flow at full size through detailed routing,
-sign-off's early checks on each placed level, a gate on each routed level
-(slack, router violations, unrouted nets, floating supply pins, illegal macros),
-equivalence of each level's last netlist with its RTL, the floorplan check and
-the project's own checks. A project check named in `signoff/pending` stays open
+The flow's stages are synthesis, floorplan, placement, clock tree, global
+route, detailed route, a post-route ECO (SRAM clock buffers and hold on
+extracted wires) and the final extraction. Each stage saves its database and
+reruns only when the content of its inputs changes.
+
+The test command runs the model's self-test, sign-off's lock, design, bench,
+mutants and coverage checks at both levels, the whole design at four MAC
+columns, the flow at full size through detailed routing, sign-off's early
+checks on each placed level, a gate on each routed level (slack, router
+violations, unrouted nets, floating supply pins, illegal macros), equivalence
+of each level's last netlist with its RTL, the floorplan check and the
+project's own checks. A project check named in `signoff/pending` stays open
 there instead of failing.
