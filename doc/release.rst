@@ -31,7 +31,7 @@ level           verdict                                     output
 ==============  ==========================================  =======================================
 ``nlf_engine``  SIGNOFF PASS, 29 checks, the record         ``build/signoff/nlf_engine_release``
                 compared (17 of 17 figures)
-``nlf_top``     TOP_RELEASE                                 ``build/signoff/nlf_top_release``
+``nlf_top``     no verdict recorded yet                     ``build/signoff/nlf_top_release``
 ==============  ==========================================  =======================================
 
 At a release only the design's own bench counts for mutants and coverage, so

@@ -72,7 +72,7 @@ and which the bench runs in CI.
 
 ## Open items
 
-- Release bars: RELEASE_STATUS
+- Release bars: `signoff run --release` passes at the engine (SIGNOFF PASS, 29 checks); the top's release run has no verdict recorded here yet.
 - Surviving mutants (Izoard-NLF verification, section Mutants that survive).
   The lost reset of an engine's `ctl_valid` or `results_valid` cannot show at
   any port under a legal reset, which flushes the pipeline. The deterministic
