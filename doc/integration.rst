@@ -2,8 +2,8 @@ Izoard-NLF integration note
 ===========================
 
 Izoard-NLF is delivered as one hard macro, ``nlf_top``, 527.15 x 329.40 um,
-with four copies of the hardened engine ``nlf_engine`` inside. It abuts the
-encode engine's reconstruction block on the west and its entropy coder on the
+with four copies of the hardened engine ``nlf_engine`` inside. It abuts
+reconstruction on the west and entropy coding and the reference writer on the
 east, sits on the register ring on the north, and takes clock, resets and scan
 on the south. The views that the chip takes are listed in the hand-off note
 (Izoard-NLF hand-off views). Figures name the run that made them.
@@ -47,7 +47,7 @@ Power
   20 um in x and y, 104 VDD and 91 VSS bumps. Their centres and the feed
   points on the M9 straps are in ``signoff/nlf_top.bumps.toml`` (generated
   from the grid by ``scripts/bump_sources.py``) and in the hand-off's
-  ``bump_sites.txt``.
+  ``nlf_top/nlf_top.bumps.txt``.
 - Current: the workload draws 337.2 mW at TT (sign-off run 13), about 0.48 A
   on each rail.
 - Static drop: the top's share 1.51% on VDD and 1.54% on VSS (run 13), the
