@@ -31,37 +31,39 @@ level           verdict                                     output
 ==============  ==========================================  =======================================
 ``nlf_engine``  SIGNOFF PASS, 29 checks, the record         ``build/signoff/nlf_engine_release``
                 compared (17 of 17 figures)
-``nlf_top``     no verdict recorded yet                     ``build/signoff/nlf_top_release``
+``nlf_top``     SIGNOFF PASS, 30 checks, the record         ``build/signoff/nlf_top_release``
+                compared (20 of 20 figures)
 ==============  ==========================================  =======================================
 
 At a release only the design's own bench counts for mutants and coverage, so
 the three power-only mutants that the second bench catches survive there (the
 engine's ``hold_count[5]`` and residual SRAM enable, the top's distributor
-gate). The bars still pass: the engine catches 96.7% of its mutants over all
-modules and 70.0% in control logic, against 85% and 70%.
+gate). The bars still pass: by their own bench the engine catches 96.7% of its
+mutants over all modules and 70.0% in control logic, and the top 93.3% and
+95%, against 85% and 70%.
 
 Figures
 -------
 
-====================================  ==================================  ======
-figure                                value                               run
-====================================  ==================================  ======
-setup slack at SS, engine / top       +12.2 ps / +78.7 ps                 12, 13
-hold slack, engine / top              +9.2 ps / +8.8 ps                   12, 13
-flat setup at SS / hold at FF         +9.9 ps / +9.0 ps                   11
-clock insertion, SS / FF              408.6 / 260.4 ps (limit 650)        11
-skew across both levels, SS / FF      55.9 / 38.4 ps (limit 120)          11
-skew in an engine, SS / FF            19.9 / 12.7 ps (limit 60)           11
+====================================  =========================================  ======
+figure                                value                                      run
+====================================  =========================================  ======
+setup slack at SS, engine / top       +12.2 ps / +78.7 ps                        12, 13
+hold slack, engine / top              +9.2 ps / +8.8 ps                          12, 13
+flat setup at SS / hold at FF         +9.9 ps / +9.0 ps                          11
+clock insertion, SS / FF              408.6 / 260.4 ps (limit 650)               11
+skew across both levels, SS / FF      55.9 / 38.4 ps (limit 120)                 11
+skew in an engine, SS / FF            19.9 / 12.7 ps (limit 60)                  11
 hold buffers, engine / top            3.5% / 3.0% of cell area (limit 7%) 9, 11
-static drop, engine share             0.31% VDD, 0.33% VSS (limit 0.5%)   12
-static drop, top share                1.51% VDD, 1.54% VSS (limit 2.5%)   13
-power on the workload                 337.2 mW in all                     13
-block period x columns                387,560 (limit 704,000)             bench
-latency x columns                     1,083,368 (limit 2,112,000)         bench
-cells, synthesized / routed           engine 33,621 / 38,238,             9, 11
+static drop, engine share             0.31% VDD, 0.33% VSS (limit 0.5%)          12
+static drop, top share                1.51% VDD, 1.54% VSS (limit 2.5%)          13
+power on the workload                 337.2 mW in all                            13
+block period x columns                387,560 (limit 704,000)                    bench
+latency x columns                     1,083,368 (limit 2,112,000)                bench
+cells, synthesized / routed           engine 33,621 / 38,238,                    9, 11
                                       top 39,388 / 55,098
-outline                               527.15 x 329.40 um                  11
-====================================  ==================================  ======
+outline                               527.15 x 329.40 um                         11
+====================================  =========================================  ======
 
 Hand-off views
 --------------

@@ -72,7 +72,7 @@ and which the bench runs in CI.
 
 ## Open items
 
-- Release bars: `signoff run --release` passes at the engine (SIGNOFF PASS, 29 checks); the top's release run has no verdict recorded here yet.
+- None of the release bars is open: `signoff run --release` gives SIGNOFF PASS at the engine (29 checks) and at the top (30 checks), each comparing its record (`doc/release.rst`). The items below stay as limits of this release.
 - Surviving mutants (Izoard-NLF verification, section Mutants that survive).
   The lost reset of an engine's `ctl_valid` or `results_valid` cannot show at
   any port under a legal reset, which flushes the pipeline. The deterministic
