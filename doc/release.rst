@@ -81,12 +81,21 @@ Clean-clone check
 -----------------
 
 ``make signoff`` was run from a clean clone of commit ``0fda526`` with an empty
-build folder and an empty home. It rebuilt both levels from synthesis to GDS,
-and every file that the sign-off reads came out equal to those of runs 9 and
-11: the netlists, DEF, SPEF, views and bump sites byte for byte, and the GDS
-files record for record apart from their date stamps. The clone's own sign-off
-runs were stopped after they started, to leave the machine to the release runs,
-so the verdicts rest on runs 12 and 13, which read the same files.
+build folder and an empty home:
+
+- It rebuilt both levels from synthesis to GDS. Every file that sign-off reads
+  came out equal to those of runs 9 and 11: the netlists, DEF, SPEF, views and
+  bump sites byte for byte, and the GDS files record for record apart from
+  their date stamps.
+- The engine's sign-off gave SIGNOFF PASS, 28 checks, with every figure equal
+  to run 12's.
+- The top's sign-off passed 28 checks and failed ``record``. Every figure
+  equals run 13's, but that commit still held run 8's record, whose setup
+  slack (+15.1 ps) the new +78.7 ps is more than 14.8 ps away from. Run 13's
+  record was committed after it, and the top's release run compares 20 of 20
+  figures with it.
+- The clone's ``lock`` check had nothing to compare there, and the project's
+  own checks after the sign-off runs were not run in the clone.
 
 Open items
 ----------
