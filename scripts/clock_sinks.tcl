@@ -44,7 +44,8 @@ set output [open $out_dir/${stage}_clock_sinks.txt w]
 puts $output [format "%-6s %9s %9s %9s %9s %9s %9s %9s" scene insertion flop_min flop_mean flop_max sram_min sram_max skew]
 foreach scene {func_slow func_fast} {
   set flop_late [lsort -real [late_arrivals $flops $scene]]
-  set sram_late [lsort -real [late_arrivals $srams $scene]]
+  dict set sram_arrivals $scene [late_arrivals $srams $scene]
+  set sram_late [lsort -real [dict get $sram_arrivals $scene]]
   set mean [expr {[tcl::mathop::+ {*}$flop_late] / [llength $flop_late]}]
   set all [lsort -real [concat $flop_late $sram_late]]
   puts $output [format "%-6s %9.1f %9.1f %9.1f %9.1f %9.1f %9.1f %9.1f" $scene [lindex $all end] \
@@ -54,9 +55,8 @@ foreach scene {func_slow func_fast} {
 puts $output ""
 
 # SRAM PINS
-foreach pin $srams {
-  puts $output [format "%-60s %7.1f %7.1f" [get_full_name $pin] {*}[late_arrivals [list $pin] func_slow] \
-    {*}[late_arrivals [list $pin] func_fast]]
+foreach pin $srams slow [dict get $sram_arrivals func_slow] fast [dict get $sram_arrivals func_fast] {
+  puts $output [format "%-60s %7.1f %7.1f" [get_full_name $pin] $slow $fast]
 }
 puts $output ""
 
