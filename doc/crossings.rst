@@ -2,9 +2,11 @@ Clock crossings of the register ring
 ====================================
 
 The register ring runs on ``ring_clk`` (100 MHz) and the core on ``clk``
-(1.35 GHz), with no phase relation between them. All traffic between the two
-passes between ``nlf_ring_node`` on the ring side and ``nlf_param_store`` on the
-core side. We use three schemes and nothing else:
+(1.35 GHz), with no phase relation between them. In release 1.0 all traffic
+between the two passes between ``nlf_ring_node`` on the ring side and
+``nlf_param_store`` on the core side. Release 1.1 adds one level from the ring
+node to the input distributor (Filter-off enable below). We use three schemes and
+nothing else:
 
 - a level that is meaningful on its own goes through a two-stage ``nlf_sync`` in
   the receiving domain;
@@ -62,6 +64,16 @@ before or after its neighbours, so a STATUS read right after a commit can show t
 new ``active_pair`` beside the old ``params_valid``. The refusal logic only uses
 each bit alone, and it never needs two of them to agree.
 
+Ring node to input distributor, release 1.1 only:
+
+=================  =====  ===========================  ==========================================
+signal             width  scheme                       why it is safe
+=================  =====  ===========================  ==========================================
+``off_enable``     1      level, ``nlf_sync``          one bit with no companion data, sampled
+                          ``u_off_sync`` in ``clk``    once a block at the capture and carried
+                                                       with the tag
+=================  =====  ===========================  ==========================================
+
 Weight word handshake
 ---------------------
 
@@ -116,6 +128,38 @@ handshake of the commit has closed, which takes at least two ring cycles after
 the acknowledge rose. The input distributor must issue ``start_valid`` within a
 few ``clk`` cycles of sampling ``cur_pair`` and ``cur_lcopy`` for the same
 reason.
+
+Filter-off enable
+-----------------
+
+CONTROL bit 0 is the flop ``u_ring_node.off_enable`` on ``ring_clk``. It drives
+``u_off_sync`` at the top, a two-stage ``nlf_sync`` on the free ``clk`` (flops
+``stage1`` and ``q``), with no logic between. The distributor ANDs ``q`` with bit
+95 of a block's ``sob`` beat at the capture, the ``clk`` edge after the beat
+enters the west port register, and the block keeps the result in its tag. Each
+block samples the level once, so a block that sees the old value and its
+neighbour that sees the new one are both consistent, and no handshake is needed.
+
+The bound on every path from ``ring_clk`` to ``clk`` (one ``clk`` period,
+740.7 ps) covers this path too, and it gives the window in the interface note
+(Izoard-NLF interface, section Filter-off). Let E be the ring edge that takes the
+CONTROL write and c1, c2, c3 the next three ``clk`` edges:
+
+- ``off_enable`` changes at E, so ``stage1`` may take the new value at c1 or
+  resolve to the old one. The path is bounded to one period, so ``stage1`` holds
+  the new value from c2 and ``q`` from c3.
+- A ``sob`` beat is captured one ``clk`` edge after the port register takes it,
+  from ``q`` as it stands after the edge that took the beat.
+- A beat taken at c1 therefore sees ``q`` after c1, which is still old. One taken
+  at c2 sees ``q`` after c2, which is ``stage1`` after c1 and may be either value.
+  One taken at c3 or later sees the new value.
+
+A ring reset clears ``off_enable`` at the first ring edge at which
+``ring_rst_n`` is asserted, because the ring reset synchronizer asserts its
+output at once. The window then runs from that edge. A core reset does not
+touch ``off_enable``, and ``u_off_sync`` has no reset, like every ``nlf_sync``.
+The sign-off configuration of the 1.1 top lists the crossing as a synchronizer
+from ``u_ring_node.off_enable`` to ``u_off_sync.stage1`` and ``u_off_sync.q``.
 
 Locks and refusals
 ------------------

@@ -109,6 +109,32 @@ Keep-outs
   must route nothing over it and place no cell inside it.
 - The bumps land on the block's M9 straps at the listed sites.
 
+Release 1.1
+-----------
+
+Release 1.1 adds filter-off for each block (Izoard-NLF interface, section
+Filter-off). Its top is made by an ECO on the routed 1.0 top and is a drop-in
+for it. The pins, the outline, the bump sites, the engine's views, the
+constraints and the abutment budgets are those of 1.0. The chip takes the 1.1
+top's layout, placement, netlist and parasitics in place of 1.0's.
+
+- West neighbour: bit 95 of a ``sob`` beat asks for its block to be sent
+  filter-off. A 1.1 neighbour drives it under the budget of every west input.
+  A 1.0 neighbour may drive anything there, because the host then leaves
+  ``off_enable`` clear and the bit is ignored. In 1.0 the pin drove nothing,
+  but in 1.1 it drives an input buffer, so it must be driven to a level and
+  never left floating.
+- Host: CONTROL stays 0 while the west neighbour is a 1.0 design. With a 1.1
+  neighbour the host sets ``off_enable`` once, and again after every ring
+  reset, which clears it. A 1.0 host sees exactly the 1.0 behaviour as long as
+  it writes no address outside the 1.0 map, since 0x0004 is now CONTROL.
+- East neighbour: a block sent filter-off carries candidate 0 with ``forced``
+  clear, at the same timing as every other block.
+- Scan: the new flops are stitched into the top's chains of their own clock,
+  eleven on ``clk`` and one on ``ring_clk``. A ``clk`` chain then holds at
+  most 1,649 flops and a ``ring_clk`` chain 1,167, well below 2,000, but the
+  chip's scan patterns must be made again from the 1.1 netlist.
+
 Open items
 ----------
 

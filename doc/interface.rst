@@ -9,6 +9,10 @@ ports, the register map behind the ring, the resets, and the outcome wherever tw
 requests can meet on one resource. The arithmetic and the block pipeline are in
 the specification (Izoard-NLF specification), which uses the same names.
 
+Release 1.1 adds a filter-off request for each block and a register that lets the
+host accept it. The rules that hold only from 1.1 are marked so. Every other rule
+is the same in both releases.
+
 Ports
 -----
 
@@ -63,7 +67,8 @@ bits        name   meaning
 90          rowN   last block of a CTU row
 91          ctu0   block lies in the first CTU row of the picture
 94:92       rows   picture rows in the block in units of 8, 0 meaning 64
-95          --     reserved, ignored
+95          off    reserved and ignored in 1.0. In 1.1 it asks for the block to
+                   be sent filter-off (see Filter-off)
 ==========  =====  ===============================================================
 
 Bits 95:80 are read on the ``sob`` beat only. A picture is a sequence of CTU rows,
@@ -140,6 +145,7 @@ address        name       access  content
 0x0001         STATUS     RO      see below
 0x0002         CLEAR      W       a 1 in bits 11:8 clears that sticky status bit
 0x0003         COMMIT     W       a write with bit 0 set requests a commit
+0x0004         CONTROL    RW      0, ``off_enable`` (1.1; unmapped in 1.0)
 0x0010         WADDR      RW      5:0, weight word address of the next launch
 0x0020-0x002F  WDATA0-15  RW      bits ``32 i + 31 : 32 i`` of the staged weight word;
                                   a write to WDATA15 launches the word
@@ -209,13 +215,62 @@ Epochs
 ~~~~~~
 
 Each block is tagged on its ``sob`` beat with its QP, slice type, weight pair,
-lambda copy and ``params_valid``. Every later step of the block uses its tag. A
-commit takes effect in the ``clk`` cycle after its copy. A block whose ``sob``
-beat arrives at least 8 ``clk`` cycles after the commit was accepted by the
-ring node plus 4 ``ring_clk`` cycles, uses the new parameters. A block that
-arrived before the COMMIT write keeps the old ones. Between the two the order is
-free. A block tagged with ``params_valid`` clear is sent with candidate 0 and
-``forced`` set.
+lambda copy and ``params_valid``, and in 1.1 with ``off``. Every later step of
+the block uses its tag. A commit takes effect in the ``clk`` cycle after its
+copy. A block whose ``sob`` beat arrives at least 8 ``clk`` cycles after the
+commit was accepted by the ring node plus 4 ``ring_clk`` cycles, uses the new
+parameters. A block that arrived before the COMMIT write keeps the old ones.
+Between the two the order is free. A block tagged with ``params_valid`` clear is
+sent with candidate 0 and ``forced`` set.
+
+Filter-off (release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A west sender asks for a block to be sent unfiltered by setting bit 95 on its
+``sob`` beat. The core honours the request only while the host has set
+``off_enable`` in CONTROL:
+
+=====  ==============  ======================================================
+bit    CONTROL field   meaning
+=====  ==============  ======================================================
+0      off_enable      bit 95 of a ``sob`` beat switches its block off
+31:1   --              read 0, writes ignored
+=====  ==============  ======================================================
+
+CONTROL is written and read like any other register, and a write to it is never
+refused, not even during a core reset. A ring reset clears ``off_enable``. A
+core reset leaves it as it is.
+
+A block is captured on the ``clk`` edge after its ``sob`` beat enters the west
+port register. At the capture its tag takes ``off``, which is bit 95 of the
+``sob`` beat AND ``off_enable`` as the core sees it. A block tagged with ``off``
+set is sent with candidate 0 and ``forced`` clear, whatever its costs, so its
+east samples are its reconstructed samples. A block tagged with ``params_valid``
+clear is still sent with candidate 0 and ``forced`` set, whatever ``off`` is.
+All other blocks are decided as in 1.0.
+
+The engines still compute every block and the decision still runs, so the block
+period, the latency and the timing of the east stream are exactly those of 1.0.
+Only the candidate (east bits 43:40, and with it the filtered samples) and
+``forced`` can differ. While ``off_enable`` is clear, bit 95 is ignored as in
+1.0. A host that writes no address outside the 1.0 map never sets it, so such a
+host and a 1.0 sender see the 1.0 behaviour whatever bit 95 carries.
+
+A CONTROL write reaches the blocks as follows. Let E be the ``ring_clk`` rising
+edge at which the node takes the write (the write flit with ``hops`` at 0 on
+``ring_in_data`` and ``ring_in_valid`` set), and c1, c2 and c3 the first three
+``clk`` rising edges after E:
+
+- a block whose ``sob`` beat is taken by the west port register at c3 or later
+  sees the new ``off_enable``;
+- a block whose ``sob`` beat is taken at c1 or earlier sees the old value;
+- a block whose ``sob`` beat is taken at c2 may see either.
+
+The clear by a ring reset follows the same rule, with E the first ``ring_clk``
+rising edge at which ``ring_rst_n`` is asserted. Each block keeps the value it
+saw until its last east beat. Because c3 comes at most 2.22 ns after E, every
+block whose ``sob`` beat is taken after the next node has taken the write's
+answer sees the new value.
 
 Resets
 ------
@@ -232,14 +287,16 @@ reset           minimum length   what it does alone
                                  ``params_valid``, so blocks are sent filter-off
                                  until weights are loaded and committed again. The
                                  weight SRAMs and the lambda copies keep their
-                                 contents but are no longer trusted.
+                                 contents but are no longer trusted. In 1.1
+                                 CONTROL keeps its value.
 ``ring_rst_n``  40 ns            Clears the ring node: staging registers,
                                  addresses, sticky bits and any refused state. The
                                  LAMBDA and RATE registers and the hold register
                                  keep their contents. The tables stay locked and
                                  launches are refused until the core shows no
                                  transfer or commit open. The core keeps its
-                                 weight sets, lambda and rates.
+                                 weight sets, lambda and rates. In 1.1 it also
+                                 clears ``off_enable``.
 ==============  ===============  =================================================
 
 The 100 ns of ``rst_n`` cover the core's synchronizer, its reset pipeline to the
@@ -264,6 +321,8 @@ No port takes a transfer while the logic behind it is in reset:
 
 Requests that meet
 ------------------
+
+Rows marked 1.1 hold from release 1.1 on.
 
 =====================================  ==============================================
 requests                               outcome
@@ -290,4 +349,20 @@ ring reset during a weight transfer    The core finishes the word from its own c
 or commit                              of the hold register; the node refuses new
                                        launches and keeps the tables locked until
                                        the core is idle.
+``off`` set and ``params_valid``       Candidate 0 with ``forced`` set, as in 1.0.
+clear in one tag (1.1)
+CONTROL write in mid-picture (1.1)     Blocks take the new value by the window under
+                                       Filter-off, so a picture can hold blocks of
+                                       both settings. No other block's filtering
+                                       changes, because halos are taken from
+                                       reconstructed samples.
+ring reset in mid-picture (1.1)        ``off_enable`` clears, and blocks see it by
+                                       the window under Filter-off. Blocks captured
+                                       before it keep their ``off``.
+                                       Later blocks are filtered until the host
+                                       writes CONTROL again.
+core reset with blocks tagged ``off``  They are dropped like any block in flight.
+in flight (1.1)                        ``off_enable`` keeps its value, and blocks
+                                       after the reset are sent with ``forced`` set
+                                       until a commit sets ``params_valid``.
 =====================================  ==============================================

@@ -31,8 +31,9 @@ Block pipeline
 --------------
 
 - The input distributor tags each block on its ``sob`` beat (QP, slice type,
-  weight pair, lambda copy, ``params_valid``) and writes the haloed quadrants into
-  the engines' input buffers as the beats arrive.
+  weight pair, lambda copy, ``params_valid``, and from release 1.1 ``off``) and
+  writes the haloed quadrants into the engines' input buffers as the beats
+  arrive.
 - Each engine has two input buffers. Block n uses buffer ``n mod 2`` of every
   engine, counted from the last core reset.
 - A block is ready when its right halo is in place: when the next block of its CTU
@@ -67,6 +68,45 @@ over more than one CTU row:
   later, to its own last east beat. It must not exceed T.
 - ``latency_cycles``: the largest time from a block's first west beat to its first
   east beat. It must not exceed 3 T.
+
+Filter-off (release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 adds one bit, ``off``, to the block tag (Izoard-NLF interface,
+section Filter-off). The distributor forms it at the capture as bit 95 of the
+``sob`` beat AND ``off_enable``, which reaches ``clk`` from the CONTROL register
+through the synchronizer ``u_off_sync``. The bit travels with the tag to the
+decision and acts there only (Distortion and decision below). The engines, the
+sequencer's schedule and the merger are unchanged. Every block is still computed
+and decided, so the block period, the latency and the east stream's timing are
+exactly those of 1.0, and ``block_cycles`` and ``latency_cycles`` must equal
+1.0's.
+
+Each copy of ``off`` sits beside the tag register that it follows and takes that
+register's reset, so a core reset treats ``off`` like the rest of the tag. With
+CONTROL the release adds 12 flops:
+
+=======================================  ===================  =============  ==========
+flop                                     beside               clock          reset
+=======================================  ===================  =============  ==========
+``u_in_dist.port_data[95]``              west port register   ``clk``        none
+``u_in_dist.u_frame.store_off[0..1]``    ``tag_store[0..1]``  gated ``clk``  none
+``u_in_dist.u_frame.ready_off``          ``ready_tag``        gated ``clk``  none
+``u_weight_seq.queue_off[0..1]``         ``queue_tag[0..1]``  ``clk``        core reset
+``u_weight_seq.compute_off``             ``compute_tag``      ``clk``        core reset
+``u_rd_decision.entry_off[0..1]``        ``tag_entry[0..1]``  ``clk``        none
+``u_ring_node.off_enable``               CONTROL bit 0        ``ring_clk``   ring reset
+``u_off_sync.stage1``, ``u_off_sync.q``  synchronizer         ``clk``        none
+=======================================  ===================  =============  ==========
+
+The gated ``clk`` is the clock behind the distributor's gate. The tag copies
+without a reset are read only under valid bits that a core reset clears. The
+output merger needs no copy, because ``forced`` depends on ``params_valid``
+alone and the candidate reaches the merger already chosen. The logic is about 25
+gates: the AND at the capture, the decision's result select, and the CONTROL
+decode, write and read. The new west input also needs an input buffer and its
+hold buffers, since ``west_data[95]`` drives nothing in 1.0. All 12 flops are
+scan flops.
 
 Halo and padding
 ----------------
@@ -171,6 +211,21 @@ candidate and the source sample over the core samples that lie in the picture
 with lambda and rates from the block's lambda copy (16-bit unsigned each). The
 candidate with the least cost wins, the lower index on a tie. A block tagged with
 ``params_valid`` clear takes candidate 0.
+
+Release 1.1 adds the tag's ``off`` bit to the choice. The decision's result
+select is ``params_valid`` AND NOT ``off``, while ``forced`` still follows
+``params_valid`` alone:
+
+================  =========  ===========  ========  ===========
+``params_valid``  ``off``    candidate    forced    release
+================  =========  ===========  ========  ===========
+0                 any        0            1         1.0 and 1.1
+1                 1          0            0         1.1
+1                 0          least cost   0         1.0 and 1.1
+================  =========  ===========  ========  ===========
+
+In 1.0 the tag has no ``off`` bit, and the last row applies to every block with
+``params_valid`` set.
 
 Weight set
 ~~~~~~~~~~
