@@ -286,7 +286,8 @@ print-top-lefs:
 
 # SIGN-OFF
 # Every level from its layout to GDS, the engine first because the top's check
-# of its levels reads the engine's run, then the project's own checks.
+# of its levels reads the engine's run, then the project's own checks. Release
+# 1.1 follows: the ECO on the routed 1.0 top, its sign-off and its checks.
 .PHONY: signoff
 signoff: route-engine gds-engine views-engine route-top gds-top
 	python3 scripts/engine_feeds.py --top $(TOP)/2_floorplan.def --engine $(ENGINE)/6_final.def --out $(TOP)/engine_feeds.toml
@@ -296,6 +297,9 @@ signoff: route-engine gds-engine views-engine route-top gds-top
 	cmp $(TOP)/bumps.toml signoff/nlf_top.bumps.toml
 	signoff run signoff/nlf_top.toml --out build/signoff/nlf_top
 	$(MAKE) check own-checks eq analysis
+	$(MAKE) engine-unchanged eco-top
+	signoff run signoff/nlf_top_eco.toml --out build/signoff/nlf_top_eco
+	$(MAKE) eco-checks
 
 # HAND-OFF
 # The views that the chip takes, each checked and then copied from the routed

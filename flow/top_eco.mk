@@ -73,3 +73,16 @@ $(ECO)/gds.sig: FORCE $(ECO)/6_final.odb $(ENGINE)/6_final.gds
 $(ECO)/6_final.gds: $(ECO)/gds.sig
 	@echo "$(notdir $@)"
 	@$(call run_gds,$(ECO)/6_final.def,$(KIT_LEFS) $(call macro_lefs,$(TOP_MACROS)) $(ENGINE)/nlf_engine.lef,$(KIT_GDS) $(ENGINE)/6_final.gds,fakeram.*|fakeregfile.*,$@,$(ECO)/gds.log)
+
+# ENGINE OF RELEASE 1.0
+# The ECO leaves the engine as it is. Its layout and views are held to the
+# digests of the 1.0 build (GDS date stamps zeroed), so its 1.0 sign-off stands.
+ENGINE_RELEASED := $(foreach file,synth.v 6_final.def 6_final.v 6_final.spef 6_final.func.sdc 6_final.shift.sdc \
+  6_final.gds nlf_engine.lef nlf_engine_SS.lib nlf_engine_TT.lib nlf_engine_FF.lib,$(ENGINE)/$(file))
+
+.PHONY: engine-digests engine-unchanged
+engine-digests: $(ENGINE_RELEASED)
+	python3 scripts/view_hashes.py $(ENGINE_RELEASED) --out runs/release_1v0_engine.sha256
+
+engine-unchanged: $(ENGINE_RELEASED)
+	python3 scripts/view_hashes.py --check runs/release_1v0_engine.sha256
