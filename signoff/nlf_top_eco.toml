@@ -129,7 +129,6 @@ reason = "four-phase requests and acknowledges of weight words and commits, and 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ring_node.off_enable"]
-to = ["u_off_sync.stage1", "u_off_sync.q"]
 reason = "release 1.1: CONTROL.off_enable is a level, a flop into a two-stage synchronizer, and a block's tag samples it at the capture"
 
 [[crossing]]
@@ -151,7 +150,7 @@ reason = "scan inputs carry data only in shift; in func scan_en holds every chai
 [frozen]
 start = "build/flow/nlf_top/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_in_dist.port_data?95?$_DFF_P_", "u_in_dist.u_frame.ready_off$_DFFE_PP_", "u_in_dist.u_frame.store_off?[01]?$_DFFE_PP_",
-          "u_off_sync.stage1$_DFF_P_", "u_off_sync.q$_DFF_P_", "u_rd_decision.entry_off?[01]?$_DFFE_PP_",
-          "u_ring_node.off_enable$_DFFE_PP_", "u_weight_seq.compute_off$_DFFE_PP_", "u_weight_seq.queue_off?[01]?$_DFFE_PP_"]
+except = ["u_in_dist.port_data*95*$_DFF_P_", "u_in_dist.u_frame.ready_off$_DFFE_PP_", "u_in_dist.u_frame.store_off*$_DFFE_PP_",
+          "u_off_sync.stage1$_DFF_P_", "u_off_sync.q$_DFF_P_", "u_rd_decision.entry_off*$_DFFE_PP_",
+          "u_ring_node.off_enable$_DFFE_PP_", "u_weight_seq.compute_off$_DFFE_PP_", "u_weight_seq.queue_off*$_DFFE_PP_"]
 reason = "the twelve registers of release 1.1 are new sinks on existing leaves of the 1.0 tree; every other sink, buffer and gate of the tree is kept"

@@ -91,8 +91,9 @@ foreach bterm [$block getBTerms] {
   }
   if {!$bare} continue
   lassign [$bterm getFirstPinLocation] found pin_x pin_y
-  set buffer [odb::dbInst_create $block [$db findMaster $port_buffer_master] eco_port_buffer_[$bterm getName]]
-  set inner [odb::dbNet_create $block eco_port_net_[$bterm getName]]
+  set port_name [regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]
+  set buffer [odb::dbInst_create $block [$db findMaster $port_buffer_master] eco_port_buffer_$port_name]
+  set inner [odb::dbNet_create $block eco_port_net_$port_name]
   foreach iterm [$net getITerms] {
     $iterm disconnect
     $iterm connect $inner
@@ -129,7 +130,7 @@ proc neighbours {inst} {
 
 for {set pass 0} {$pass < 4} {incr pass} {
   foreach inst $new_cells {
-    if {[$inst getPlacementStatus] ni {NONE UNPLACED} && $pass == 0} continue
+    if {[string match eco_port_buffer_* [$inst getName]]} continue
     set places [neighbours $inst]
     if {[llength $places] == 0} continue
     set x 0
@@ -202,8 +203,14 @@ set clock_radius [expr {int($clock_radius_um * $dbu)}]
 set choices {}
 foreach flop $new_flops {
   lassign $flop inst source
-  lassign [$inst getLocation] x y
   set west_port [string match {u_in_dist.port_data\\\[*} [$inst getName]]
+  if {$west_port} {
+    # A port register stands in the port band beside its buffer, as the
+    # other west port registers do.
+    set driver [[[$inst findITerm D] getNet] getFirstOutput]
+    $inst setLocation {*}[[$driver getInst] getLocation]
+  }
+  lassign [$inst getLocation] x y
   set candidates {}
   for {set radius $clock_radius} {[llength $candidates] == 0 && $radius < 64 * $clock_radius} {set radius [expr {2 * $radius}]} {
     dict for {net entry} $leaves {
@@ -212,7 +219,8 @@ foreach flop $new_flops {
       set near {}
       foreach sink $sinks {
         lassign [[$block findInst $sink] getLocation] sx sy
-        if {$west_port ? [string match {u_in_dist.port_data\\\[*} $sink] : abs($sx - $x) + abs($sy - $y) < $radius} {
+        set close [expr {abs($sx - $x) + abs($sy - $y) < $radius}]
+        if {$close && (!$west_port || [string match {u_in_dist.port_data\\\[*} $sink])} {
           lappend near $sink
         }
       }
@@ -295,6 +303,7 @@ foreach inst [$block getInsts] {
   }
 }
 foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} continue
   if {![dict exists $touched [$net getName]] && ![$net isDoNotTouch]} {
     $net setDoNotTouch 1
     lappend held $net
@@ -360,10 +369,10 @@ repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement
 route_new
 lock_start PLACED
+foreach object $held { $object setDoNotTouch 0 }
 filler_placement $filler_cells
 global_connect
 check_placement -verbose
-foreach object $held { $object setDoNotTouch 0 }
 
 set violations 0
 if {[file exists $out_dir/5_3_eco_drc.rpt]} {
