@@ -312,3 +312,220 @@ stuck at 1 and a residual macro's enable stuck at 1 each fail the power checks
 in ``reset_min`` and ``workload`` (cycles 393 and 392), in the first quiet stretch
 after the reset.
 
+
+Release 1.1
+-----------
+
+Release 1.1 lets the sender switch the filter off for one block: bit 95 of the
+``sob`` beat, which acts only while ``off_enable`` (bit 0 of CONTROL, address
+0x0004) is set. The 1.0 model, bench and RTL stay as they are. The 1.1 changes
+are patches in ``eco/`` (``model.patch``, ``rtl.patch``, ``tb.patch``), which
+``make eco-sources`` applies to a copy in ``build/eco/src``.
+``designs/nlf_top_eco.json`` runs the patched bench on the patched RTL: the
+eight 1.0 runs unchanged and three new ones.
+
+The cases come from the patched model::
+
+    make eco-sources
+    python3 build/eco/src/model/make_cases.py --cases tests/cases
+
+It writes the eight 1.0 cases again byte for byte, which shows that the model
+patch leaves 1.0 alone, and adds ``off_blocks`` and ``off_window``. A second
+run gives the same files.
+
+Model
+~~~~~
+
+- ``WestBlock`` carries ``off`` in bit 95 of its ``sob`` beat. The other beats
+  keep their random bits 95:80.
+- CONTROL reads back ``off_enable`` with bits 31:1 at 0. A ring reset clears
+  it and a core reset leaves it. It can be read and written while a core reset
+  settles, unlike the registers that wait on the core.
+- Every CONTROL write and every ring reset is an off_enable change. A block is
+  tagged off when its bit 95 is set and the off_enable it sees is 1. Where the
+  model's timing bounds cannot tell which value the block sees, it gets both
+  outcomes.
+- A block tagged off with valid parameters is sent as candidate 0 with
+  ``forced`` clear. A block tagged with ``params_valid`` clear stays forced.
+- The model keeps each block's own decision, and the case generator checks
+  that every compared block with valid parameters would pick a candidate other
+  than 0, so that off shows in its east beats.
+
+The classes ``Control`` and ``Off`` of ``model/test_model.py`` test the
+register and its resets, the bit on the ``sob`` beat, bit 95 without
+off_enable (the 1.0 output), candidate 0 with ``forced`` clear, a forced block
+with off, the three window edges after a write and after a ring reset, and the
+window taken from timing bounds.
+
+Off rule in the testbench
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench keeps its own list of off_enable changes: every CONTROL write that
+the node takes (at the ring edge E that samples the flit) and the first ring
+edge of every ring reset. A write in the drop window after a ring reset counts
+only if it is answered. For each change the bench stores the number of rising
+``clk`` edges up to E. A block's ``sob`` beat is taken at ``clk`` edge S, and
+the edges from E to S decide what its tag may see:
+
+===================  ============================
+edges after E        off_enable seen
+===================  ============================
+1 (c1)               the value before the change
+2 (c2)               either value
+3 or more (c3 on)    the new value
+===================  ============================
+
+A block with bit 95 at 0 sees off clear, and one with bit 95 at X may see
+either. The rule is applied at the block's first east beat. Edges are counted
+from the time and the measured ``clk`` spacing, not from the order of events,
+so a ``clk`` edge in the same step as E is never counted after it. The bench
+fails if the spacing changes. ``$realtime`` is copied to a variable before it
+is scaled, because Verilator truncates it to whole nanoseconds otherwise.
+
+=============================  ===================================================
+command                        bench behaviour
+=============================  ===================================================
+``block N EAST off``           The case expects the tag to take off. The run
+                               fails unless the rule gives off set alone. A
+                               block line without ``off`` or ``or`` needs off
+                               clear alone.
+``block N EAST or ALT``        The rule picks east block EAST (off clear) or ALT
+                               (off set). Where it allows either, the block must
+                               equal one of them on all 1024 beats. The ALT
+                               blocks follow all others in ``east.hex``, in
+                               program order.
+``block N EAST edge K``        The ``sob`` beat is taken at the K-th rising
+                               ``clk`` edge after the last off_enable change.
+                               The first beat is driven half a period before
+                               that edge, or at once if that time has passed.
+                               The run fails if the edge has passed.
+``reset ring N early``         As ``reset ring N``, but returns at the first
+                               ring edge of the reset while the release runs on.
+=============================  ===================================================
+
+``+bit95=random`` drives bit 95 of every west beat at random and to 1 on each
+``sob`` beat. ``+bit95=x`` drives it to X, also between blocks. Both stand for
+a 1.0 sender and host, so a program that writes CONTROL fails with either.
+
+==================================  =========================================================
+new check                           rule
+==================================  =========================================================
+off rule                            the case's ``off`` mark agrees with the rule; an ``or``
+                                    block takes the outcome the rule allows
+either outcome                      a block at c2 equals one of its two outcomes on all beats
+east control bits                   bits 47:40 of ``east_data`` have no X or Z bits between
+                                    blocks once the core reset has ended
+``scan_out``                        no X or Z bits once both resets have ended
+``clk`` edges                       evenly spaced
+==================================  =========================================================
+
+Runs and cases
+~~~~~~~~~~~~~~
+
+=================================  ==================================================  ==============================
+run                                content                                             concerns covered
+=================================  ==================================================  ==============================
+``+test=off_blocks``               CONTROL read after the ring reset, written with     CONTROL bits, off with and
+                                   all ones, with all ones but bit 0, then 1; one      without parameters, off across
+                                   CTU row of an off block tagged before the first     a commit, a plain and an off
+                                   commit, the commit, a block without off and an      block ready together at a row
+                                   off block; a core reset 3,000 cycles after an off   end, core reset keeps
+                                   block is ready; CONTROL read, cleared and set       off_enable, CONTROL written
+                                   again while the core still settles; reload and      while the core settles, no
+                                   the first block after the reset, without off        stale off after a core reset
+``+test=off_window``               one CTU row: CONTROL set with the ``sob`` beat at   the window rule after a set, a
+                                   c3 (off), cleared with it at c2 (either), set       clear and a ring reset,
+                                   again well before a clear with it at c1 (still      CONTROL read back, off blocks
+                                   off); then 15 staging writes and a ring reset       back to back, a ring reset
+                                   while that off block computes, and the next         while an off block is in flight
+                                   picture's ``sob`` beat at c3 (not off); CONTROL
+                                   read after each
+``+test=reset_min +bit95=random``  the 1.0 case with bit 95 random, 1 on the ``sob``   bit 95 of a 1.0 sender changes
+                                   beat, and CONTROL never written; compared with      nothing while off_enable is
+                                   the 1.0 model's ``east.hex``                        clear
+=================================  ==================================================  ==============================
+
+All blocks of both cases whose off can show would otherwise take candidates 3
+to 8, so a wrong off changes every beat. In the RTL the c2 block of
+``off_window`` comes out with the new value (off clear).
+
+``make check-reset-x-eco`` runs the four-state simulator on
+``build/eco/src``: ``reset_min`` and ``core_reset`` with ``+bit95=x``, then
+``off_blocks`` and ``off_window`` as they are. All four pass with no unknown
+control output after reset.
+
+The ``workload`` run on the 1.1 RTL gives ``block_cycles`` 48,445 and
+``latency_cycles`` 135,421, exactly the 1.0 figures.
+
+The eleven runs took 22.2 s together on a quiet machine, the three new ones
+4.4 s of it (``off_blocks`` 2.0 s, ``off_window`` 1.9 s, ``reset_min
++bit95=random`` 0.4 s). Sign-off measured 27.7 s in the mutant run and 35.8 s
+at a load average of 14. A run costs about the same per ``clk`` cycle whether
+blocks are in flight or not, so the cases keep each picture to one CTU row and
+the core reset cuts a single block.
+
+Seen to fail
+~~~~~~~~~~~~
+
+Each new check was run once on a bad input, a scratch copy of the patched RTL
+or of a case:
+
+==================================================  ================================================
+bad input                                           result
+==================================================  ================================================
+off taken from bit 95 without off_enable            ``reset_min +bit95=random`` and ``off_window``
+                                                    (the block after the ring reset) fail; the
+                                                    four-state run of ``reset_min +bit95=x`` ends
+                                                    with X on ``east_data``
+off not used by the decision                        ``off_blocks`` and ``off_window`` fail
+forced cleared by off                               ``off_blocks`` fails on its first block
+CONTROL reads 0                                     ``off_blocks`` fails on its first read
+one-stage synchronizer                              ``off_window`` fails at c1
+synchronizer two stages longer                      ``off_window`` fails at c3
+``east_data`` X between blocks                      four-state run fails from the first cycle
+                                                    after the core reset
+``scan_out`` chains 32 to 39 at X                   four-state run fails after both resets
+one bit changed in the c2 block's outcome           ``off_window``: the block matches neither
+``off`` mark removed from the c1 block              ``off_window``: the rule and the case disagree
+model that ignores off_enable, or the c2 rule       four and two unit tests fail
+==================================================  ================================================
+
+Not covered in 1.1
+~~~~~~~~~~~~~~~~~~
+
+- In zero-delay simulation the c2 block always sees the new value, so the old
+  outcome at c2 is never produced. A synchronizer one stage longer still
+  meets c3 there; only two more stages fail. The bound of the crossing
+  itself belongs to the crossing and timing checks.
+- c1 is run only after a clear, c2 only after a clear, and c3 after a set and
+  a ring reset. A set at c1 or c2 and a ring reset at c1 or c2 are not run.
+- A CONTROL write in the drop window after a ring reset is handled by the
+  bench but never sent.
+- ``scan_out`` is tied to 0 in the RTL, so its X check means something only on
+  a netlist in four states, which is not run.
+
+Mutants of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+On ``nlf_top_eco`` the draw of sign-off catches 29 of 30 mutants over all
+modules and 18 of 20 in control logic with the second bench, and 28 and 18 with
+the port bench alone. Coverage is 99.3% of lines and 98.0% of branches. Two of
+the draw's mutants sit in the new logic: the reset value of ``compute_off``
+stuck at 1, caught by ``reset_min``, and the one below, which survives. The
+other two survivors are the equivalent QP plane bit and the lost ``ctl_valid``
+reset described above.
+
+======================================  =================================================
+mutant                                  why it survives
+======================================  =================================================
+reset of ``queue_off[1]`` inverted, so  Slot 1 of the sequencer's ready queue is never
+the slot reads 0 outside reset          filled. Blocks start at least T apart and a
+                                        compute takes about 48,000 cycles, so the
+                                        sequencer is idle when the two blocks of a row
+                                        end become ready, and it starts the first in
+                                        the cycle the second arrives. The mutant passed
+                                        ``off_blocks`` with off on the first block of a
+                                        row-end pair, and again with off on the second.
+                                        The full-queue branches of 1.0 are unreached
+                                        for the same reason.
+======================================  =================================================

@@ -12,7 +12,8 @@ UNKNOWN = re.compile(r"X or Z|\bis [xXzZ]\b")
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--run", required=True, help="four-state bench command with {test}")
-    parser.add_argument("--tests", nargs="+", required=True)
+    parser.add_argument("--tests", nargs="+", required=True,
+                        help="runs as NAME or NAME,KEY=VALUE,...; the pairs become more plusargs")
     parser.add_argument("--log-dir", required=True)
     args = parser.parse_args()
 
@@ -22,9 +23,11 @@ def main():
     unknown_total = 0
 
     for test in args.tests:
+        name, *pairs = test.split(",")
+        command = shlex.split(args.run.format(test=name)) + ["+" + pair for pair in pairs]
         log = log_dir / f"{test}.log"
         try:
-            result = subprocess.run(shlex.split(args.run.format(test=test)), capture_output=True, text=True)
+            result = subprocess.run(command, capture_output=True, text=True)
         except OSError as error:
             print(f"{test}: FAIL, the simulator did not start ({error})")
             failed.append(test)
