@@ -280,6 +280,8 @@ include flow/top_eco.mk
 print-engine-lefs:
 	@echo $(KIT_LEFS) $(call macro_lefs,$(ENGINE_MACROS))
 include tools/eq.mk
+include flow/top_eco_checks.mk
+include tools/eco_checks.mk
 
 print-top-lefs:
 	@echo $(KIT_LEFS) $(call macro_lefs,$(TOP_MACROS)) $(ENGINE)/nlf_engine.lef
