@@ -34,6 +34,13 @@ step cases_committed git diff --exit-code --stat tests/cases
 step columns4 tools/bench_columns4.sh
 step qp_plane python3 scripts/qp_plane_proof.py
 
+# RELEASE 1.1 SOURCES, MODEL AND CASES
+step eco_sources make eco-sources
+step eco_model python3 -m unittest discover -s build/eco/src/model
+step eco_cases python3 build/eco/src/model/make_cases.py --cases tests/cases
+step eco_cases_committed git diff --exit-code --stat tests/cases
+step eco_reset_x make check-reset-x-eco
+
 # FUNCTION AT BOTH LEVELS, BESIDE THE FLOW
 step top_function signoff run signoff/nlf_top.toml --only lock,design,bench,mutants,coverage --out build/ci/top_function &
 top_function=$!
@@ -61,13 +68,24 @@ step top_gate python3 scripts/flow_gate.py --level nlf_top \
   --layout build/ci/top_layout.txt
 step top_equivalence make eq-top TOP_EQ_STAGE=6_final
 
+# RELEASE 1.1 ECO ON THE ROUTED TOP
+# Its function runs once the other function runs are done, to keep the
+# machine's load, and with it the bench's run time, down.
+wait $top_function || status=1
+wait $engine_function || status=1
+step eco_function signoff run signoff/nlf_top_eco.toml --only lock,design,bench,mutants --out build/ci/eco_function &
+eco_function=$!
+step eco_flow make eco-top
+step eco_gate make eco-layout-gate
+step engine_unchanged make engine-unchanged
+step eco_equivalence make eco-eq
+
 # FLOORPLAN, SCAN AND OWN TARGETS
 step floorplan make check
 step own_checks make own-checks
 
 wait $engine_equivalence || status=1
-wait $top_function || status=1
-wait $engine_function || status=1
+wait $eco_function || status=1
 echo "=== summary"
 cat build/ci/summary.txt
 exit $status
