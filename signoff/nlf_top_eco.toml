@@ -154,3 +154,27 @@ except = ["u_in_dist.port_data*95*$_DFF_P_", "u_in_dist.u_frame.ready_off$_DFFE_
           "u_off_sync.stage1$_DFF_P_", "u_off_sync.q$_DFF_P_", "u_rd_decision.entry_off*$_DFFE_PP_",
           "u_ring_node.off_enable$_DFFE_PP_", "u_weight_seq.compute_off$_DFFE_PP_", "u_weight_seq.queue_off*$_DFFE_PP_"]
 reason = "the twelve registers of release 1.1 are new sinks on existing leaves of the 1.0 tree; every other sink, buffer and gate of the tree is kept"
+
+# TARGETS OF THE CHANGE
+# Twelve flops, the functional patch's gates, the west port buffer and the
+# repair buffers on new paths are added. No start cell moves, goes or changes
+# size, and only nets with a new pin are routed again.
+[[goal]]
+figure = "cells_added"
+max = 160
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 400
