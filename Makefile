@@ -313,7 +313,7 @@ HANDOFF_SOURCES = $(ENGINE_VIEWS) $(TOP)/6_final.def $(TOP)/bump_sites.txt \
 EXTRACTION_RULES := $(KIT)/rcx_patterns.rules
 
 .PHONY: handoff pins
-handoff: $(HANDOFF)/manifest.csv model-check pins
+handoff: $(HANDOFF)/manifest.csv $(HANDOFF_ECO)/manifest.csv model-check pins
 
 # Pin tables of both levels for the integration note, from the routed DEFs.
 .PRECIOUS: doc/pins_top.rst doc/pins_engine.rst

@@ -86,3 +86,21 @@ engine-digests: $(ENGINE_RELEASED)
 
 engine-unchanged: $(ENGINE_RELEASED)
 	python3 scripts/view_hashes.py --check runs/release_1v0_engine.sha256
+
+# HAND-OFF OF RELEASE 1.1
+# The 1.1 top's views come from the ECO database. The bump sites and the
+# engine's views are those of 1.0.
+HANDOFF_ECO ?= build/handoff_1v1
+HANDOFF_ECO_SOURCES = $(ENGINE_VIEWS) $(ECO)/bump_sites.txt \
+  $(foreach file,6_final.v 6_final.spef 6_final.func.sdc 6_final.shift.sdc 6_final.gds,$(ENGINE)/$(file)) \
+  $(foreach file,6_final.def 6_final.v 6_final.spef 6_final.func.sdc 6_final.shift.sdc 6_final.gds,$(ECO)/$(file))
+
+$(ECO)/bump_sites.txt: $(TOP)/bump_sites.txt
+	cp $< $@
+
+$(HANDOFF_ECO)/handoff.sig: FORCE $(HANDOFF_ECO_SOURCES)
+	$(call signature,$@,$(HANDOFF_ECO_SOURCES) $(EXTRACTION_RULES) signoff/nlf_top.bumps.toml scripts/handoff_views.py scripts/netlist.py,$(MODEL_UNTIMED))
+
+$(HANDOFF_ECO)/manifest.csv: $(HANDOFF_ECO)/handoff.sig
+	python3 scripts/handoff_views.py --engine-dir $(ENGINE) --top-dir $(ECO) --rules $(EXTRACTION_RULES) \
+	  --committed-bumps signoff/nlf_top.bumps.toml --no-arc $(MODEL_UNTIMED) --out $(HANDOFF_ECO)
