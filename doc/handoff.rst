@@ -38,6 +38,19 @@ top constraints     ``nlf_top/nlf_top.func.sdc``,        ``flow/final.tcl`` from
 top bump sites      ``nlf_top/nlf_top.bumps.txt``        ``flow/nlf_top/pdn.tcl``                       run 11
 ==================  ===================================  =============================================  =====
 
+Release 1.1 views
+~~~~~~~~~~~~~~~~~
+
+``make handoff`` also writes the views of release 1.1 into
+``build/handoff_1v1``, with the same names and the same checks. The top's GDS,
+DEF, netlist, SPEF and SDC come from the ECO database
+(``build/flow/nlf_top_eco``, run 14, ``flow/nlf_top_eco/eco.tcl`` then
+``flow/final.tcl``). The bump sites are 1.0's, since the ECO keeps the die and
+the grid. The engine's views are those of 1.0: in the hand-off of run 14 every
+engine file equals its copy in ``build/handoff`` byte for byte. The 1.1 top has
+the same pins, outline and bumps as 1.0 (Izoard-NLF integration notes, section
+Release 1.1).
+
 The engine's timing views are written from its routed database with the
 extracted parasitics and the clock tree built, from the functional constraints
 less their ``set_driving_cell`` lines, in one session for each corner. The clock
