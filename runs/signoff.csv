@@ -32,3 +32,21 @@ nlf_top,setup_slack_ns,0.07868
 nlf_top,synth_cells,39388
 nlf_top,timed_endpoints,68625
 nlf_top,wire_length_um,909401
+nlf_top_eco,bench_block_cycles,48445
+nlf_top_eco,bench_latency_cycles,135421
+nlf_top_eco,bench_mac_columns,8
+nlf_top_eco,block_cycles_x_columns,387560
+nlf_top_eco,cell_area_um2,8726.96
+nlf_top_eco,core_area_um2,165029
+nlf_top_eco,die_area_um2,173643
+nlf_top_eco,excepted_endpoints,16324
+nlf_top_eco,exceptions,25
+nlf_top_eco,hold_slack_ns,0.008845
+nlf_top_eco,latency_cycles_x_columns,1.08337e+06
+nlf_top_eco,max_delays_ns,10.7407
+nlf_top_eco,period_ns,0.7407
+nlf_top_eco,power_mw,337.218
+nlf_top_eco,setup_slack_ns,0.056151
+nlf_top_eco,synth_cells,39942
+nlf_top_eco,timed_endpoints,68685
+nlf_top_eco,wire_length_um,913361
