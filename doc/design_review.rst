@@ -105,60 +105,58 @@ Review of release 1.1
 
 This review read the filter-off rules of release 1.1 (Izoard-NLF interface,
 section Filter-off) and the RTL change before the ECO. Findings C6 to C9 came
-from reading the RTL change and the integration note against those rules.
-Where a covering run or target has no name yet, the table says so.
+from reading the RTL change and the integration note against those rules. The
+bench runs named are those of the 1.1 bench (``+test=NAME``), and run 16 is
+the sign-off of ``nlf_top_eco``.
 
-====  ========  ============================================  ============================================  ====================================
+====  ========  ============================================  ============================================  ============================================
 id    severity  failing case                                  fix                                           covered by
-====  ========  ============================================  ============================================  ====================================
-C1    serious   A 1.0 sender switches the filter off unseen.  ``off`` acts only while CONTROL               bench run with random bit 95 and
-                The 1.0 bench drives bit 95 at random on      ``off_enable`` is set. A ring reset clears    ``off_enable`` clear, beat for beat
-                ``sob`` beats, and an undriven pin reads X.   it, and a host that keeps to the 1.0 map      against the 1.0 model (run name to
-                                                              never sets it.                                be confirmed); four-state run with X
-                                                                                                            on bit 95 (target name to be
-                                                                                                            confirmed); bench runs that set and
-                                                                                                            clear ``off_enable`` in mid-picture
-                                                                                                            (run names to be confirmed)
-C2    minor     Clock leaves chosen by arrival alone ignore   Each new flop's leaf is chosen first by the   sign-off ``equiv`` and ``rtl`` of
-                the clock gates. The port register on the     gate that synthesis of the patched RTL gives  ``nlf_top_eco`` (the ECO netlist
-                distributor's gated leaf misses ``sob``       its register, then by arrival.                against the patched RTL), sign-off
-                beats after an idle gap, and tag bits on an                                                 ``gatesim`` (the bench on the ECO
-                ungated leaf load in idle cycles.                                                           netlist)
-C3    minor     The first list of tag copies missed the       The nine copies in the specification          sign-off ``equiv`` and ``rtl`` of
-                sequencer's queue and compute copies, and     (Filter-off). The gate acts on the            ``nlf_top_eco``; bench case of a
-                named the merger's copies, which synthesis    decision's result select only, never on the   block with ``off`` set and
-                removes.                                      ``params_valid`` bit behind ``forced``.       parameters valid, candidate 0 with
-                                                                                                            ``forced`` clear (run name to be
-                                                                                                            confirmed)
-C4    minor     A core reset does not clear ``off`` with the  ``off`` follows the reset of each tag         four-state run after reset (target
-                rest of the tag state. A reset added to the   register that it sits beside.                 name to be confirmed); bench core
-                new bits alone would fail equivalence.                                                      reset with ``off`` blocks in flight
-                                                                                                            (run name to be confirmed)
-C5    minor     The new west input needs the port-register    The port register goes on a leaf that         sign-off of ``nlf_top_eco``:
-                clock test and a port buffer. A leaf inside   already clocks west port registers, and the   ``clocks`` (port registers),
-                the top's spread can lie 38 ps from the port  pin gets a buffer.                            ``electrical``, ``slack`` (hold at
-                registers' mean, against sign-off's bar of                                                  FF)
+====  ========  ============================================  ============================================  ============================================
+C1    serious   A 1.0 sender switches the filter off unseen.  ``off`` acts only while CONTROL               bench run ``reset_min +bit95=random``
+                The 1.0 bench drives bit 95 at random on      ``off_enable`` is set. A ring reset clears    (random bit 95 with ``off_enable`` clear,
+                ``sob`` beats, and an undriven pin reads X.   it, and a host that keeps to the 1.0 map      beat for beat against the 1.0 output);
+                                                              never sets it.                                four-state run with X on bit 95 (``make
+                                                                                                            check-reset-x-eco``); bench run
+                                                                                                            ``off_window`` (sets and clears in
+                                                                                                            mid-picture)
+C2    minor     Clock leaves chosen by arrival alone ignore   Each new flop's leaf is chosen first by the   run 16: ``equiv`` and ``rtl`` of
+                the clock gates. The port register on the     gate that synthesis of the patched RTL gives  ``nlf_top_eco`` (the ECO netlist against the
+                distributor's gated leaf misses ``sob``       its register, then by arrival.                patched RTL) and ``gatesim`` (the bench on
+                beats after an idle gap, and tag bits on an                                                 the ECO netlist); ``make eco-eq``
+                ungated leaf load in idle cycles.
+C3    minor     The first list of tag copies missed the       The nine copies in the specification          run 16: ``equiv`` and ``rtl``; bench run
+                sequencer's queue and compute copies, and     (Filter-off). The gate acts on the            ``off_blocks`` (a block with ``off`` set and
+                named the merger's copies, which synthesis    decision's result select only, never on the   parameters valid leaves with candidate 0 and
+                removes.                                      ``params_valid`` bit behind ``forced``.       ``forced`` clear)
+C4    minor     A core reset does not clear ``off`` with the  ``off`` follows the reset of each tag         four-state run after reset (``make
+                rest of the tag state. A reset added to the   register that it sits beside.                 check-reset-x-eco``); bench run
+                new bits alone would fail equivalence.                                                      ``off_blocks`` (a core reset cuts an ``off``
+                                                                                                            block in flight)
+C5    minor     The new west input needs the port-register    The port register goes on a leaf that         run 16: ``clocks`` (port registers),
+                clock test and a port buffer. A leaf inside   already clocks west port registers, and the   ``electrical``, ``slack`` (hold at FF)
+                the top's spread can lie 38 ps from the port  pin gets a buffer.
+                registers' mean, against sign-off's bar of
                 5% of the period or 30 ps, and
                 ``west_data[95]`` has no input buffer in
                 1.0.
-C6    minor     A ring reset in mid-picture clears            The interface note gives the clear and its    bench ring reset in mid-traffic with
-                ``off_enable``, and blocks with bit 95 set    window. The host writes CONTROL again after   CONTROL read back (run name to be
-                are filtered from its window on. A host that  every ring reset (integration note).          confirmed)
-                set CONTROL once at start-up goes on asking
+C6    minor     A ring reset in mid-picture clears            The interface note gives the clear and its    bench run ``off_window`` (a ring reset while
+                ``off_enable``, and blocks with bit 95 set    window. The host writes CONTROL again after   an ``off`` block computes, then a block at
+                are filtered from its window on. A host that  every ring reset (integration note).          c3 that must not be off); bench run
+                set CONTROL once at start-up goes on asking                                                 ``off_blocks`` (CONTROL read back)
                 for filter-off that is no longer honoured.
-C7    minor     A 1.0 host may write 1 to 0x0004, which 1.0   The integration note promises the 1.0         integration note, section Release
-                leaves unmapped and ignores. In 1.1 that      behaviour to a host that writes no address    1.1
+C7    minor     A 1.0 host may write 1 to 0x0004, which 1.0   The integration note promises the 1.0         integration note, section Release 1.1
+                leaves unmapped and ignores. In 1.1 that      behaviour to a host that writes no address
                 sets ``off_enable``, and a 1.0 sender's       outside the 1.0 map, and keeps CONTROL at 0
                 random bit 95 then switches blocks off as in  while the west neighbour is a 1.0 design.
                 C1.
-C8    minor     A chip that leaves ``west_data[95]``          The integration note requires the pin to be   integration note, section Release
-                unconnected, which is harmless in 1.0 where   driven to a level.                            1.1
+C8    minor     A chip that leaves ``west_data[95]``          The integration note requires the pin to be   integration note, section Release 1.1
+                unconnected, which is harmless in 1.0 where   driven to a level.
                 the pin drives nothing, floats the input of
                 the new port buffer. ``off_enable`` keeps
                 the logic safe, but the buffer can draw
                 current through both transistors.
-C9    minor     A chip that keeps the 1.0 top's scan          The integration note lists what the chip      chain shift test on the 1.1 top
-                patterns shifts them through chains that are  takes anew for 1.1: the top's layout,         (target name to be confirmed)
-                up to 11 flops longer, and the patterns       placement, netlist, parasitics and scan
-                fail.                                         patterns.
-====  ========  ============================================  ============================================  ====================================
+C9    minor     A chip that keeps the 1.0 top's scan          The integration note lists what the chip      chain shift test on the 1.1 top (``make
+                patterns shifts them through chains that are  takes anew for 1.1: the top's layout,         eco-scan``, run 15)
+                up to 5 flops longer (run 15), and the        placement, netlist, parasitics and scan
+                patterns fail.                                patterns.
+====  ========  ============================================  ============================================  ============================================

@@ -131,9 +131,10 @@ top's layout, placement, netlist and parasitics in place of 1.0's.
 - East neighbour: a block sent filter-off carries candidate 0 with ``forced``
   clear, at the same timing as every other block.
 - Scan: the new flops are stitched into the top's chains of their own clock,
-  eleven on ``clk`` and one on ``ring_clk``. A ``clk`` chain then holds at
-  most 1,649 flops and a ``ring_clk`` chain 1,167, well below 2,000, but the
-  chip's scan patterns must be made again from the 1.1 netlist.
+  eleven on ``clk`` and one on ``ring_clk``. The longest ``clk`` chain grows
+  from 1,638 to 1,643 flops and the longer ``ring_clk`` chain from 1,166 to
+  1,167 (run 15), well below 2,000, but the chip's scan patterns must be made
+  again from the 1.1 netlist.
 
 Open items
 ----------
