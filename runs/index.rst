@@ -21,13 +21,18 @@ run    level and stage           setup WNS   TNS        hold    GR       DRC    
 11     top, route and ECO        +74.5       0          +9.0    none     0         55098  9037
 12     engine, sign-off          +12.2       0          +9.2    --       0         38238  5847
 13     top, sign-off             +78.7       0          +8.8    --       0         55098  8712
+14     top 1.1, ECO on run 11    +44.5       0          +9.0    --       0         55222  9052
+15     top 1.1, checks, flat     +9.9        0          +9.0    --       --        55222  8727
+16     top 1.1, sign-off         +56.2       0          +8.8    --       0         55222  8727
 =====  ========================  ==========  =========  ======  =======  ========  =====  ================
 
 Hold is the worst of SS and FF. Sign-off rows take their figures from the
 sign-off report, the others from the flow's stage records. Global-route
 overflow counts edges over their real capacity; the router also reports edges
 over the adjusted capacity, which still have free tracks. Run 10 rebuilt only
-the power grid of run 8's routed top, for the static drop.
+the power grid of run 8's routed top, for the static drop. Runs 14 to 16 are
+release 1.1: run 14 is the ECO stage on run 11's routed top, and run 15 gives
+flat timing over both levels.
 
 Records
 -------
@@ -48,4 +53,7 @@ run  record                                      decided
 11   ``r11_top_rebuild.rst``                     top balanced to the engine views
 12   ``r12_engine_signoff.rst``                  engine signed off on the new layout
 13   ``r13_top_signoff.rst``                     top signed off
+14   ``r14_top_eco.rst``                         ECO repaired on extracted wires, port band
+15   ``r15_top_eco_checks.rst``                  1.1 top meets the 1.0 targets
+16   ``r16_top_eco_signoff.rst``                 1.1 top signed off
 ===  ==========================================  ==================================
