@@ -7,20 +7,27 @@ engines, chooses one of nine filter candidates by rate and distortion, and sends
 the filtered block east. It is built on ASAP7 at 1.35 GHz, with 48 SRAMs, as a
 top (`nlf_top`) and four copies of one engine (`nlf_engine`).
 
+Release 1.1 is current. It adds a per-block filter-off (west bit 95 `off`,
+enabled by `off_enable` in the ring register CONTROL) as an ECO on the routed
+1.0 top, with the engine unchanged (`doc/eco.rst`, `doc/release.rst`).
+
 ![Routed top](doc/layout_top.png)
 
 ![Routed engine](doc/layout_engine.png)
 
 ## Status
 
-| level | sign-off | run | layout from commit |
-|---|---|---|---|
-| `nlf_engine` | SIGNOFF PASS, 28 checks | run 12 on run 9's layout | `e5550d1` |
-| `nlf_top` | SIGNOFF PASS, 29 checks | run 13 on run 11's layout | `e5550d1` |
+| release | level | sign-off | run | layout |
+|---|---|---|---|---|
+| 1.1 | `nlf_top_eco` | SIGNOFF PASS, 30 checks | run 16 on run 14's layout | ECO of run 11's top |
+| 1.0 and 1.1 | `nlf_engine` | SIGNOFF PASS, 28 checks | run 12 on run 9's layout | flow at `e5550d1` |
+| 1.0 | `nlf_top` | SIGNOFF PASS, 29 checks | run 13 on run 11's layout | flow at `e5550d1` |
 
 The sign-off command of this machine (`signoff`) is the project's sign-off, and
 only its SIGNOFF PASS counts. `signoff/pending` is empty. Release 1.0 is
-described in `doc/release.rst`.
+commit `2c4f38c`; both releases are described in `doc/release.rst`. The
+engine's layout and views keep the digests of the 1.0 build
+(`make engine-unchanged`), so its sign-off serves both releases.
 
 RTL freeze: the RTL in `rtl/` was frozen at commit `a8b0225`. One change
 followed, from the design review of the routed design (finding T1 in
@@ -56,6 +63,28 @@ every figure through an SRAM rests on its typical-only view and is an estimate.
 | mutants | 85% of all, 70% in control | top 96.7% and 95%, engine 96.7% and 70.0% by the design bench (75% with the second bench) | 12, 13 |
 | engine views against flat timing | 10 ps | 3.6 ps setup at SS, 1.3 ps hold at FF | 11, `make model-check` |
 | equivalence | | routed engine and routed top equal to their RTL | 12, 13, `make eq` |
+
+### Release 1.1
+
+The 1.1 top is measured on the ECO database of run 14. The engine's figures
+above stand for both releases.
+
+| target | limit | 1.0 top | 1.1 top | run |
+|---|---|---|---|---|
+| core clock, setup at SS | 740.7 ps | +78.7 ps (sign-off), flat +9.9 ps | +56.2 ps (sign-off), flat +9.9 ps | 13, 16, 15 |
+| hold at FF | 0 | +8.8 ps (sign-off), flat +9.0 ps | +8.8 ps (sign-off), flat +9.0 ps | 13, 16, 15 |
+| block period and latency x columns | 704,000 and 2,112,000 | 387,560 and 1,083,368 | the same | bench `workload` |
+| clock insertion at SS and FF | 650 ps | 408.6 and 260.4 ps | 408.6 and 260.5 ps | 15 |
+| skew in an engine, across levels, at SS | 60 ps, 120 ps | 19.9 ps, 55.9 ps | 19.9 ps, 55.9 ps | 15 |
+| hold buffers | 7% of cell area | 3.06% | 3.08% | 15 |
+| SLVT cells | 32% | 7.48% | 7.46% | 15 |
+| IR drop, top share | 2.5% | 1.54% | 1.54% | 13, 16 |
+| longest scan chain | 2,000 flops | 1,638 | 1,643 | 15 |
+| cells added by the ECO | 160 (goal) | | 124: 12 flops, 75 gates, 1 port buffer, 36 repair buffers | 14, 16 |
+| start cells moved, removed or resized | 0 (goal) | | 0 | 16 |
+| nets routed again | 400 (goal) | | 313 | 16 |
+| mutants, all and control | 85%, 70% | 96.7%, 95% | 96.7%, 90.0% | 13, 16 |
+| equivalence | | routed top equal to the RTL | ECO netlist equal to the patched RTL | 16, `make eco-eq` |
 
 ### Cell count
 
@@ -94,6 +123,14 @@ and which the bench runs in CI.
   corner.
 - The engine has no bench of its own; its sign-off runs the top bench
   through `u_engine0` to `u_engine3`.
+- Release 1.1: the mutant that inverts the reset of `queue_off[1]` survives,
+  since slot 1 of the ready queue is never filled under the schedule. The
+  bench's window cases run in zero-delay simulation, so a block at c2 always
+  sees the new value, and sets or ring resets at c1 and c2 are not run
+  (Izoard-NLF verification, section Release 1.1). The bench of all eleven runs
+  takes 22 s on a quiet machine and up to 36 s under load, against 40 s.
+- Release 1.1: the top's own worst setup path is now the ECO's copy of the
+  ready decode (+44.5 ps in the flow, run 14), where 1.0 had +74.5 ps.
 
 ## Layout of the repository
 
@@ -117,22 +154,34 @@ The flow needs the kit's flow scripts in `$FLOW_HOME`, the tools listed in
 sign-off.
 
     make route-engine gds-engine views-engine  # the engine to GDS and its views
-    make route-top gds-top                     # the top to GDS
-    make signoff                               # both levels, sign-off at each, own checks
+    make route-top gds-top                     # the 1.0 top to GDS
+    make eco-top                               # the 1.1 top: the ECO on the routed 1.0 top
+    make signoff                               # both releases, sign-off at each level, own checks
     make handoff                               # the views the chip takes (doc/handoff.rst)
-    make analysis                              # flat timing and the clock arrival table
+    make analysis                              # flat timing and the clock arrival table (1.0)
+    make eco-checks                            # the same checks on the 1.1 top
     .ci/run                                    # the test command
+
+Release 1.0 is the engine and `nlf_top` as built from `rtl/` by the first two
+lines; `git checkout 2c4f38c` gives its tree as released. Release 1.1 adds
+`make eco-top`, which applies the patches in `eco/` to a copy of the sources in
+`build/eco/src`, synthesizes it and edits the routed 1.0 top
+(`doc/eco.rst`). The 1.1 hand-off views go to `build/handoff_1v1`.
 
 The flow's stages are synthesis, floorplan, placement, clock tree, global
 route, detailed route, a post-route ECO (SRAM clock buffers and hold on
 extracted wires) and the final extraction. Each stage saves its database and
 reruns only when the content of its inputs changes.
 
-The test command runs the model's self-test, sign-off's lock, design, bench,
-mutants and coverage checks at both levels, the whole design at four MAC
-columns, the flow at full size through detailed routing, sign-off's early
-checks on each placed level, a gate on each routed level (slack, router
-violations, unrouted nets, floating supply pins, illegal macros), equivalence
-of each level's last netlist with its RTL, the floorplan check and the
-project's own checks. A project check named in `signoff/pending` stays open
-there instead of failing.
+The test command covers both releases. For 1.0 it runs the model's
+self-test, sign-off's lock, design, bench, mutants and coverage checks at both
+levels, the whole design at four MAC columns, the flow at full size through
+detailed routing, sign-off's early checks on each placed level, a gate on each
+routed level (slack, router violations, unrouted nets, floating supply pins,
+illegal macros), equivalence of each level's last netlist with its RTL, the
+floorplan check and the project's own checks. For 1.1 it runs the patched
+model's tests and cases, the four-state run of the patched sources, sign-off's
+lock, design, bench and mutants checks on `nlf_top_eco`, the ECO through
+detailed routing with the same gate, the engine digests of 1.0 and the
+equivalence of the ECO netlist with the patched RTL. A project check named in
+`signoff/pending` stays open there instead of failing.
