@@ -66,8 +66,9 @@ every figure through an SRAM rests on its typical-only view and is an estimate.
 
 ### Release 1.1
 
-The 1.1 top is measured on the ECO database of run 14. The engine's figures
-above stand for both releases.
+The 1.1 top is measured on the ECO database of run 14, made by the ECO stage
+at commit `c393d29` and rebuilt to the same files from a clean clone of
+`752d419`. The engine's figures above stand for both releases.
 
 | target | limit | 1.0 top | 1.1 top | run |
 |---|---|---|---|---|
