@@ -8,6 +8,8 @@ from pathlib import Path
 
 import numpy as np
 
+from hold_slvt import read_lefs
+
 BACKGROUND = (16, 16, 24)
 CELLS = (88, 88, 96)
 MACROS = (44, 60, 92)
@@ -17,25 +19,6 @@ DIE_EDGE = (200, 200, 200)
 GROUPS = (("logic", (255, 40, 40)), ("repair", (40, 170, 255)), ("hold", (255, 210, 0)))
 MARKER_PX = 9  # each marker is at least this wide, so that one cell shows at 1800 px
 SIDEWAYS = {"W", "E", "FW", "FE"}
-
-
-def read_sizes(paths):
-    sizes, classes = {}, {}
-    for path in paths:
-        name = None
-        for line in Path(path).read_text().splitlines():
-            words = line.split()
-            if not words:
-                continue
-            if words[0] == "MACRO":
-                name = words[1]
-            elif name and words[0] == "CLASS" and name not in classes:
-                classes[name] = words[1]
-            elif name and words[0] == "SIZE":
-                sizes[name] = (float(words[1]), float(words[3]))
-            elif name and words[:2] == ["END", name]:
-                name = None
-    return sizes, classes
 
 
 def read_def(path):
@@ -84,7 +67,9 @@ def main():
     args = parser.parse_args()
 
     try:
-        sizes, classes = read_sizes(args.lef)
+        masters = read_lefs(args.lef)
+        sizes = {name: master["size"] for name, master in masters.items() if master["size"]}
+        classes = {name: master["class"][0] for name, master in masters.items() if master["class"]}
         die, components = read_def(args.def_file)
         listed = read_listed(args.cells)
     except (OSError, ValueError, AttributeError) as error:
