@@ -122,7 +122,7 @@ The new flops went into top chains 32 to 35 and 38 (``clk`` chains) and the
 1,643 flops.
 
 The picture marks the new cells on the routed top: logic and flops in red,
-setup repair in yellow, hold repair in blue (``doc/eco_top.png``, from
+setup repair in blue, hold repair in yellow (``doc/eco_top.png``, from
 ``scripts/eco_picture.py``).
 
 .. image:: eco_top.png
