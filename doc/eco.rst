@@ -117,9 +117,8 @@ register                                    root                    leaf ps   me
 ``u_ring_node.off_enable``                  ``ring_clk``            244.2     244.2
 ==========================================  ======================  ========  ========
 
-The new flops went into top chains 32 to 35 and 38 (``clk`` chains) and the
-``ring_clk`` chain for ``off_enable``. The longest chain grew from 1,638 to
-1,643 flops.
+The new flops went into top chains 32 to 35 (``clk``) and 38 (``ring_clk``,
+for ``off_enable``). The longest chain grew from 1,638 to 1,643 flops.
 
 The picture marks the new cells on the routed top: logic and flops in red,
 setup repair in blue, hold repair in yellow (``doc/eco_top.png``, from
