@@ -1,14 +1,110 @@
-Izoard-NLF release 1.0
-======================
+Izoard-NLF releases
+===================
 
-Release 1.0 is the state of ``main`` at the commit that carries this note. Its
-two layouts, the routed engine of run 9 and the routed top of run 11, are built
-by the flow as it stands at commit ``e5550d1``. No later commit changes an input
-of a flow stage, and a clean clone rebuilt both levels to the same files (see
-Clean-clone check below).
+Release 1.1 is current. It is release 1.0 with the per-block filter-off added
+as an ECO on the routed 1.0 top (Izoard-NLF release 1.1 ECO). The engine is
+that of 1.0.
+
+Release 1.1
+-----------
+
+Release 1.1 is the state of ``main`` at the commit that carries this section.
+Its engine is the engine of release 1.0, and its top is the ECO of run 14 on
+the routed 1.0 top of run 11 (Izoard-NLF release 1.1 ECO). The change is the
+per-block filter-off: west bit 95 ``off`` and CONTROL ``off_enable``
+(Izoard-NLF interface, section Filter-off).
 
 Sign-off
---------
+~~~~~~~~
+
+===============  ================================  ======  ====================================
+level            verdict                           run     record
+===============  ================================  ======  ====================================
+``nlf_engine``   SIGNOFF PASS, 28 checks           12      ``runs/r12_engine_signoff.rst``
+``nlf_top_eco``  SIGNOFF PASS, 30 checks           16      ``runs/r16_top_eco_signoff.rst``
+===============  ================================  ======  ====================================
+
+The engine's sign-off of release 1.0 stands for 1.1. Its layout and views
+equal the digests of the 1.0 build (``runs/release_1v0_engine.sha256``), which
+``make engine-unchanged`` compares, and the top's check of its levels passed in
+run 16 against that run.
+
+Release bars
+^^^^^^^^^^^^
+
+``signoff run --release`` ran on the layouts above with the pending list empty,
+one run at a time:
+
+===============  ==========================================  ===========================================
+level            verdict                                     output
+===============  ==========================================  ===========================================
+``nlf_engine``   SIGNOFF PASS, 29 checks, the record         ``build/signoff/nlf_engine_release_1v1``
+                 compared (17 of 17 figures)
+``nlf_top_eco``  SIGNOFF PASS, 31 checks, the record         ``build/signoff/nlf_top_eco_release``
+                 compared (20 of 20 figures)
+===============  ==========================================  ===========================================
+
+At a release only the design's own bench counts. By it, ``nlf_top_eco``
+catches 93.3% of its mutants over all modules and 90.0% in control logic,
+against 85% and 70%, and covers 99.3% of lines and 98.0% of branches. Three
+mutants survive there: the distributor gate's enable (caught by the second
+bench, as in 1.0), the QP plane's bit 0 (equivalent) and the inverted reset of
+``queue_off[1]``.
+
+Figures
+~~~~~~~
+
+The 1.1 top meets every target of the 1.0 top (README, section Release 1.1,
+and ``runs/r15_top_eco_checks.rst``). Flat setup at SS stays +9.9 ps and flat
+hold at FF +9.0 ps, insertion and skew across levels are unchanged to 0.1 ps,
+hold buffers take 3.08% of the top's cell area and SLVT 7.46% of its cells, and
+the longest scan chain holds 1,643 flops. The bench's workload gives the 1.0
+block period and latency. The ECO adds 124 cells and moves, removes or resizes
+none, and 313 nets are routed again.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make handoff`` writes the 1.1 views into ``build/handoff_1v1``: the top's GDS
+with the engines merged, DEF, netlist, SPEF, SDC for each mode and bump sites,
+from the ECO database, beside the 1.0 engine views (Izoard-NLF hand-off views,
+section Release 1.1 views).
+
+Builds from a clean clone
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A run of the test command (``.ci/run``) on a clean clone of commit ``752d419``
+with an empty home passed every step in about 47 minutes, on a machine shared
+with a sign-off run. It rebuilt the engine, the 1.0 top and the ECO from
+synthesis. The ECO's synthesis, patch, DEF, netlist, SPEF, SDC and GDS (date
+stamps zeroed) came out equal to run 14's, the 1.0 top's to run 11's, and the
+engine's to the 1.0 digests. A whole ``make signoff`` from a clean clone,
+which adds the sign-off runs and the project's checks, was not run for 1.1.
+
+Open items
+~~~~~~~~~~
+
+- The mutant that inverts the reset of ``queue_off[1]`` survives, because
+  slot 1 of the ready queue is never filled under the schedule.
+- The bench's window cases run in zero-delay simulation, where a block at c2
+  always sees the new value. Sets and ring resets at c1 and c2 are not run.
+- The bench of all eleven runs takes 22 s on a quiet machine and was seen at
+  36 s under load, against sign-off's 40 s.
+- The open items of release 1.0 below stand for 1.1.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit ``2c4f38c``. Several later commits still carry this note,
+so the release is named by that hash. Its two layouts, the routed engine of run
+9 and the routed top of run 11, are built by the flow as it stands at commit
+``e5550d1``. No later commit changes an input of a flow stage, and a clean clone
+rebuilt both levels to the same files (see Clean-clone check below). Commit
+``2c4f38c`` builds it with ``make signoff``. Later commits build it too, since
+the 1.0 sources stay as they are and release 1.1 lives in ``eco/``.
+
+Sign-off
+~~~~~~~~
 
 ==============  ================================  ======  =================================
 level           verdict                           run     record
@@ -21,7 +117,7 @@ The figures of both runs stand in ``runs/signoff.csv``. ``signoff/pending`` is
 empty.
 
 Release bars
-~~~~~~~~~~~~
+^^^^^^^^^^^^
 
 ``signoff run --release`` ran at both levels on the layouts above, with the
 pending list empty:
@@ -43,7 +139,7 @@ mutants over all modules and 70.0% in control logic, and the top 93.3% and
 95%, against 85% and 70%.
 
 Figures
--------
+~~~~~~~
 
 ====================================  =========================================  ======
 figure                                value                                      run
@@ -66,7 +162,7 @@ outline                               527.15 x 329.40 um                        
 ====================================  =========================================  ======
 
 Hand-off views
---------------
+~~~~~~~~~~~~~~
 
 ``make handoff`` builds the views that the chip takes into ``build/handoff``,
 each checked before it is copied (Izoard-NLF hand-off views): the engine's LEF
@@ -78,7 +174,7 @@ that go with them are the clock distribution note, the hold closure note and
 the integration note.
 
 Clean-clone check
------------------
+~~~~~~~~~~~~~~~~~
 
 ``make signoff`` was run from a clean clone of commit ``0fda526`` with an empty
 build folder and an empty home:
@@ -98,7 +194,7 @@ build folder and an empty home:
   own checks after the sign-off runs were not run in the clone.
 
 Open items
-----------
+~~~~~~~~~~
 
 - Surviving mutants. The lost reset of an engine's ``ctl_valid`` or
   ``results_valid`` cannot show at any port under a legal reset, which flushes
