@@ -102,7 +102,7 @@ and which the bench runs in CI.
 
 ## Open items
 
-- None of the release bars is open: `signoff run --release` gives SIGNOFF PASS at the engine (29 checks) and at the top (30 checks), each comparing its record (`doc/release.rst`). The items below stay as limits of this release.
+- None of the release bars is open: `signoff run --release` gives SIGNOFF PASS at the engine (29 checks), at the 1.0 top (30 checks) and at the 1.1 top `nlf_top_eco` (31 checks), each comparing its record (`doc/release.rst`). The items below stay as limits of the releases.
 - Surviving mutants (Izoard-NLF verification, section Mutants that survive).
   The lost reset of an engine's `ctl_valid` or `results_valid` cannot show at
   any port under a legal reset, which flushes the pipeline. The deterministic
