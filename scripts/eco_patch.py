@@ -643,10 +643,9 @@ def main():
             found = prover.cube(new_net, sources[0])
             if found is not None:
                 literals, value = found
-                extra = None
-                if not prover.condition_equal(new_net, sources[0], literals):
-                    extra = residual(new_net, sources[0], literals)
-                if extra is not None or prover.condition_equal(new_net, sources[0], literals):
+                exact = prover.condition_equal(new_net, sources[0], literals)
+                extra = None if exact else residual(new_net, sources[0], literals)
+                if exact or extra is not None:
                     rewires.append((name, pin, condition_patch(sources[0], literals, value, ("net", routed_old), extra)))
                     continue
         patched = copy(new_net)

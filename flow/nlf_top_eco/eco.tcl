@@ -283,14 +283,19 @@ foreach flop $new_flops {
 # REPAIR
 # Only new cells and the nets that meet them may change: every start cell,
 # and every start net without a new pin, is held.
-set touched {}
-foreach inst [$block getInsts] {
-  if {[dict exists $start [$inst getName]]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set touched [$net getName] $net }
+proc new_nets {} {
+  global block start touched
+  foreach inst [$block getInsts] {
+    if {[dict exists $start [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set touched [$net getName] $net }
+    }
   }
 }
+
+set touched {}
+new_nets
 foreach pair $stitched {
   set net [[[$block findInst [lindex $pair 1]] findITerm SI] getNet]
   dict set touched [$net getName] $net
@@ -317,17 +322,6 @@ proc lock_start {status} {
     set was [dict get $start [$inst getName]]
     if {$was ne "PLACED"} continue
     $inst setPlacementStatus $status
-  }
-}
-
-proc new_nets {} {
-  global block start touched
-  foreach inst [$block getInsts] {
-    if {[dict exists $start [$inst getName]]} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set touched [$net getName] $net }
-    }
   }
 }
 
