@@ -274,22 +274,18 @@ clean-flow:
 	rm -rf $(ENGINE) $(TOP)
 include tools/checks.mk
 include flow/analysis.mk
-include flow/top_eco.mk
 
 # LEF LISTS FOR SCRIPTS THAT READ A LEVEL'S DEF
 print-engine-lefs:
 	@echo $(KIT_LEFS) $(call macro_lefs,$(ENGINE_MACROS))
 include tools/eq.mk
-include flow/top_eco_checks.mk
-include tools/eco_checks.mk
 
 print-top-lefs:
 	@echo $(KIT_LEFS) $(call macro_lefs,$(TOP_MACROS)) $(ENGINE)/nlf_engine.lef
 
 # SIGN-OFF
 # Every level from its layout to GDS, the engine first because the top's check
-# of its levels reads the engine's run, then the project's own checks. Release
-# 1.1 follows: the ECO on the routed 1.0 top, its sign-off and its checks.
+# of its levels reads the engine's run, then the project's own checks.
 .PHONY: signoff
 signoff: route-engine gds-engine views-engine route-top gds-top
 	python3 scripts/engine_feeds.py --top $(TOP)/2_floorplan.def --engine $(ENGINE)/6_final.def --out $(TOP)/engine_feeds.toml
@@ -299,9 +295,6 @@ signoff: route-engine gds-engine views-engine route-top gds-top
 	cmp $(TOP)/bumps.toml signoff/nlf_top.bumps.toml
 	signoff run signoff/nlf_top.toml --out build/signoff/nlf_top
 	$(MAKE) check own-checks eq analysis
-	$(MAKE) engine-unchanged eco-top
-	signoff run signoff/nlf_top_eco.toml --out build/signoff/nlf_top_eco
-	$(MAKE) eco-checks
 
 # HAND-OFF
 # The views that the chip takes, each checked and then copied from the routed
@@ -313,7 +306,7 @@ HANDOFF_SOURCES = $(ENGINE_VIEWS) $(TOP)/6_final.def $(TOP)/bump_sites.txt \
 EXTRACTION_RULES := $(KIT)/rcx_patterns.rules
 
 .PHONY: handoff pins
-handoff: $(HANDOFF)/manifest.csv $(HANDOFF_ECO)/manifest.csv model-check pins
+handoff: $(HANDOFF)/manifest.csv model-check pins
 
 # Pin tables of both levels for the integration note, from the routed DEFs.
 .PRECIOUS: doc/pins_top.rst doc/pins_engine.rst

@@ -77,7 +77,10 @@
       "+test=ring_reset",
       "+test=reset_min",
       "+test=handshake",
-      "+test=decisions"
+      "+test=decisions",
+      "+test=off_blocks",
+      "+test=off_window",
+      "+test=reset_min +bit95=random"
     ],
     "timescale": "1ns/1ps"
   },

@@ -1,3 +1,4 @@
+import argparse
 import os
 import sys
 
@@ -5,7 +6,7 @@ import numpy as np
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from nlf_model import (ADDR_CLEAR, ADDR_COMMIT, ADDR_ID, ADDR_LAMBDA, ADDR_RATE,  # noqa: E402
+from nlf_model import (ADDR_CLEAR, ADDR_COMMIT, ADDR_CONTROL, ADDR_ID, ADDR_LAMBDA, ADDR_RATE,  # noqa: E402
                        ADDR_STATUS, ADDR_WADDR, ADDR_WDATA, BLOCK_PERIOD, CANDIDATES, COMMIT_OPEN,
                        COMMIT_REFUSED, CORE_IN_RESET, CORE_RESET_SEEN, COPY_BUSY, LAUNCH_REFUSED,
                        PAIR_BUSY, PARAMS_VALID, SET_COMPLETE, TABLE_WRITE_REFUSED, TABLES_LOCKED,
@@ -22,6 +23,7 @@ EPOCH_WAIT = 200
 NOISE = 6000
 CLOSE_MARGIN = 128     # largest cost gap between the two best candidates in decisions
 SWAP_CYCLES = 9340     # ring traffic of the swap in core_reset, as the testbench runs it
+NEXT_BLOCK = BLOCK_PERIOD - 1000   # idle after a block, so that the next one, placed at a CONTROL change, keeps T
 
 
 def bits(*names):
@@ -42,6 +44,7 @@ class Case:
         self.model = Nlf()
         self.lines = ["# " + HEADER]
         self.west = []
+        self.alternates = []
 
     def note(self, text):
         self.lines.append("")
@@ -85,20 +88,28 @@ class Case:
         self.model.drain()
         self.lines.append("drain")
 
-    def reset(self, domain, length):
+    def reset(self, domain, length, early=False):
         if domain == "core":
             self.model.reset_core(length)
         elif domain == "ring":
-            self.model.reset_ring(length)
+            self.model.reset_ring(length, early)
         else:
             self.model.reset_both(length)
-        self.lines.append("reset %s %d" % (domain, length))
+        self.lines.append("reset %s %d%s" % (domain, length, " early" if early else ""))
 
-    def block(self, west, gap=None, now=False, dropped=False):
-        east = self.model.block(west, gap=gap, now=now)
+    def block(self, west, gap=None, now=False, dropped=False, edge=None):
+        east = self.model.block(west, gap=gap, now=now, edge=edge)
         if (east is None) != dropped:
             raise AssertionError("%s: block %d drop outcome" % (self.name, len(self.west)))
         option = " now" if now else (" gap %d" % gap if gap is not None else "")
+        if edge is not None:
+            option = " edge %d" % edge
+        # The other outcome of an either block goes after all others in east.hex.
+        if east is not None and west.off_tag is None:
+            option += " or ?"
+            self.alternates.append(east)
+        elif east is not None and west.off_tag:
+            option += " off"
         self.lines.append("block %d %s%s" % (len(self.west), "-" if east is None else east, option))
         self.west.append(west)
         return east
@@ -134,19 +145,27 @@ class Case:
         self.wait(EPOCH_WAIT)
         self.status(need=bits(PARAMS_VALID, SET_COMPLETE))
 
-    def save(self):
+    def save(self, cases=CASES):
         east = self.model.finish()
-        folder = os.path.join(CASES, self.name)
+        other = [self.model.east_alt[index] for index in self.alternates]
+        lines = []
+        number = len(east)
+        for line in self.lines:
+            if line.endswith(" or ?"):
+                line = line[:-1] + str(number)
+                number += 1
+            lines.append(line)
+        folder = os.path.join(cases, self.name)
         os.makedirs(folder, exist_ok=True)
         with open(os.path.join(folder, "program.txt"), "w") as handle:
-            handle.write("\n".join(self.lines) + "\n")
+            handle.write("\n".join(lines) + "\n")
         with open(os.path.join(folder, "west.hex"), "w") as handle:
             handle.write("// " + HEADER + "\n")
             for block in self.west:
                 handle.writelines("%024X\n" % beat for beat in block.beats(self.rng))
         with open(os.path.join(folder, "east.hex"), "w") as handle:
             handle.write("// " + HEADER + "\n")
-            for beats in east:
+            for beats in east + other:
                 handle.writelines("%012X\n" % beat for beat in beats)
         return east
 
@@ -209,13 +228,15 @@ def tables(rng, base=None):
     return lam, rates
 
 
-def choose_tables(rng, totals, qps, trials=4000):
-    """Tables that spread the winning candidate over the blocks."""
+def choose_tables(rng, totals, qps, trials=4000, avoid=None):
+    """Tables that spread the winning candidate over the blocks, none of them picking avoid."""
     best = None
     for _ in range(trials):
         rates = rng.integers(0, 1 << 16, CANDIDATES)
         lam = rng.integers(0, 1 << 12, len(qps))
         winners = [decide(total, lam[i], rates)[0] for i, total in enumerate(totals)]
+        if avoid in winners:
+            continue
         score = len(set(winners))
         if best is None or score > best[0]:
             best = (score, rates, lam, winners)
@@ -660,6 +681,135 @@ def decisions():
     return case
 
 
+def off_blocks():
+    case = Case("off_blocks", 909)
+    rng = case.rng
+    set_a = weights(rng)
+    qps = [23, 34, 47]
+    row = blocks(rng, 192, 64, qps, [0, 1, 2])
+    flight = blocks(rng, 64, 64, [30], [3])[0]
+    last = blocks(rng, 64, 64, [38], [0])[0]
+    for block in [row[0], row[2], flight]:
+        block.off = True
+    lam, rates, _ = choose_tables(rng, dry_totals(row, set_a), qps, avoid=0)
+    lam_b, rates_b = tables(rng)
+
+    case.start()
+    case.note("CONTROL keeps bit 0 alone")
+    case.read(ADDR_CONTROL)
+    case.write(ADDR_CONTROL, 0xFFFFFFFF)
+    case.read(ADDR_CONTROL)
+    case.write(ADDR_CONTROL, 0xFFFFFFFE)
+    case.read(ADDR_CONTROL)
+    case.write(ADDR_CONTROL, 1)
+    case.read(ADDR_CONTROL)
+
+    case.note("off block with no parameters, commit, block without off, off block")
+    case.load(set_a.to_words(rng))
+    case.tables(lam, rates)
+    case.ringwait()
+    case.wait(SETTLE)
+    case.status(need=bits(SET_COMPLETE, PARAMS_VALID))
+    case.block(row[0])
+    case.write(ADDR_COMMIT, 1)
+    case.wait(EPOCH_WAIT)
+    case.status(need=bits(PARAMS_VALID))
+    case.block(row[1])
+    case.block(row[2])
+    case.drain()
+
+    case.note("core reset while an off block is in flight")
+    case.block(flight)
+    case.wait(3000)
+    case.reset("core", CORE_RESET_MIN)
+    case.note("CONTROL kept by the reset and written while the core still settles")
+    case.read(ADDR_CONTROL)
+    case.write(ADDR_CONTROL, 0)
+    case.read(ADDR_CONTROL)
+    case.write(ADDR_CONTROL, 1)
+    case.read(ADDR_CONTROL)
+    case.wait(SETTLE)
+    case.status(need=RESET_STATUS)
+    case.write(ADDR_CLEAR, 1 << CORE_RESET_SEEN)
+
+    case.note("reload; the first block after the reset has no off and is filtered")
+    case.load(set_a.to_words(rng))
+    case.tables(lam_b, rates_b)
+    case.ringwait()
+    case.wait(SETTLE)
+    case.status(need=RELOAD_STATUS)
+    case.write(ADDR_COMMIT, 1)
+    case.wait(EPOCH_WAIT)
+    case.status(need=bits(PARAMS_VALID))
+    case.block(last, now=True)
+    case.drain()
+
+    visible(case)
+    assert [r.block.off_tag for r in results(case)] == [True, False, True, True, False]
+    assert [r.forced for r in results(case)] == [True, False, False, False, False]
+    return case
+
+
+def off_window():
+    case = Case("off_window", 1010)
+    rng = case.rng
+    set_a = weights(rng)
+    qps = [25, 32, 40, 51]
+    row = blocks(rng, 192, 64, qps[:3], [1, 0, 3]) + blocks(rng, 64, 64, qps[3:], [2])
+    for block in row:
+        block.off = True
+    lam, rates, _ = choose_tables(rng, dry_totals(row, set_a), qps, avoid=0)
+
+    case.start()
+    case.read(ADDR_CONTROL)
+    case.preload(set_a, lam, rates)
+
+    case.note("set, sob beat at the third clk edge: off")
+    case.write(ADDR_CONTROL, 1, queued=True)
+    case.block(row[0], edge=3)
+    case.read(ADDR_CONTROL)
+    case.wait(NEXT_BLOCK)
+
+    case.note("clear, sob beat at the second clk edge: either")
+    case.write(ADDR_CONTROL, 0, queued=True)
+    case.block(row[1], edge=2)
+    case.read(ADDR_CONTROL)
+    case.write(ADDR_CONTROL, 1)
+    case.wait(NEXT_BLOCK)
+
+    case.note("set well before, clear, sob beat at the first clk edge: still off")
+    case.write(ADDR_CONTROL, 0, queued=True)
+    case.block(row[2], edge=1)
+    case.read(ADDR_CONTROL)
+    case.wait(NEXT_BLOCK)
+
+    case.note("staging writes, then a ring reset while the last off block computes; sob beat at the third clk edge: not off")
+    for part in range(15):
+        case.write(ADDR_WDATA + part, int(rng.integers(0, 1 << 32)), queued=True)
+    case.reset("ring", RING_RESET_MIN, early=True)
+    case.block(row[3], edge=3)
+    case.wait(EPOCH_WAIT)
+    case.read(ADDR_CONTROL)
+    case.read(ADDR_WDATA + 3)
+    case.status(need=bits(PARAMS_VALID, LAUNCH_REFUSED))
+    case.drain()
+
+    visible(case)
+    assert [r.block.off_tag for r in results(case)] == [True, None, True, False]
+    return case
+
+
+def results(case):
+    return sorted(case.model.results, key=lambda r: r.block.east_index)
+
+
+def visible(case):
+    """Every filtered block's decision is other than 0, so off changes what it sends."""
+    for result in results(case):
+        if not result.forced and not result.block.cut:
+            assert result.decided != 0, "%s: east %d picks candidate 0 anyway" % (case.name, result.block.east_index)
+
+
 def summary(case, east):
     results = sorted(case.model.results, key=lambda r: r.block.east_index)
     picks = [r.candidate for r in results]
@@ -669,9 +819,15 @@ def summary(case, east):
     cycles = "%.0fk-%.0fk" % (case.model.time.lo[-1] / 1000, case.model.time.hi[-1] / 1000)
     print("%-11s west %2d  east %2d  cycles %s  candidates %s  forced %d  saturated %s  clipped %s"
           % (case.name, len(case.west), len(east), cycles, picks, forced, saturated, clipped))
+    if any(r.block.off_tag is not False for r in results):
+        marks = ["either" if r.block.off_tag is None else int(r.block.off_tag) for r in results]
+        print("%-11s off %s  decided %s" % ("", marks, [r.decided for r in results]))
 
 
 def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--cases", default=CASES, help="folder that receives one folder a case")
+    args = parser.parse_args()
     built = [workload(), edges()]
     for extreme in (0, 1):
         case, changed = commits(extreme)
@@ -680,8 +836,9 @@ def main():
     else:
         raise AssertionError("no junk lambda changes block 2 of commits")
     built += [case, core_reset(), ring_reset(), reset_min(), handshake(), decisions()]
+    built += [off_blocks(), off_window()]
     for case in built:
-        summary(case, case.save())
+        summary(case, case.save(args.cases))
 
 
 if __name__ == "__main__":

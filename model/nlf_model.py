@@ -1,3 +1,5 @@
+import copy
+
 import numpy as np
 
 # CONSTANTS
@@ -12,6 +14,7 @@ ADDR_ID = 0x0000
 ADDR_STATUS = 0x0001
 ADDR_CLEAR = 0x0002
 ADDR_COMMIT = 0x0003
+ADDR_CONTROL = 0x0004
 ADDR_WADDR = 0x0010
 ADDR_WDATA = 0x0020
 ADDR_LAMBDA = 0x0100
@@ -267,12 +270,13 @@ HEADER_NAMES = ("qp", "slice", "row0", "rowN", "ctu0", "rows")
 
 
 class WestBlock:
-    def __init__(self, recon, source, qp, slice_type, row0, row_last, ctu0, rows):
+    def __init__(self, recon, source, qp, slice_type, row0, row_last, ctu0, rows, off=False):
         self.recon = np.asarray(recon, np.int64)
         self.source = np.asarray(source, np.int64)
         self.qp, self.slice = qp, slice_type
         self.row0, self.row_last, self.ctu0 = bool(row0), bool(row_last), bool(ctu0)
         self.rows = rows  # field value, 0 means 64 rows
+        self.off = bool(off)
 
     @property
     def picture_rows(self):
@@ -280,7 +284,7 @@ class WestBlock:
 
     def beats(self, rng=None):
         header = (self.qp | self.slice << 6 | 1 << 8 | self.row0 << 9 | self.row_last << 10
-                  | self.ctu0 << 11 | self.rows << 12)
+                  | self.ctu0 << 11 | self.rows << 12 | self.off << 15)
         recon = self.recon.reshape(1024, 4)
         source = self.source.reshape(1024, 4)
         words = []
@@ -301,7 +305,7 @@ class WestBlock:
 
     def clone(self):
         return WestBlock(self.recon, self.source, self.qp, self.slice, self.row0,
-                         self.row_last, self.ctu0, self.rows)
+                         self.row_last, self.ctu0, self.rows, self.off)
 
     @classmethod
     def from_beats(cls, beats):
@@ -310,7 +314,16 @@ class WestBlock:
         top = beats[0] >> 80
         return cls(samples[:, :4].reshape(64, 64), samples[:, 4:].reshape(64, 64),
                    top & 63, (top >> 6) & 3, (top >> 9) & 1, (top >> 10) & 1,
-                   (top >> 11) & 1, (top >> 12) & 7)
+                   (top >> 11) & 1, (top >> 12) & 7, (top >> 15) & 1)
+
+
+def switched_off(result):
+    """The same block sent with off: candidate 0 and forced clear."""
+    off = copy.copy(result)
+    off.candidate = 0
+    off.output = result.candidates[0]
+    off.forced = False
+    return off
 
 
 def east_beats(result):
@@ -432,6 +445,7 @@ class Nlf:
         self.blocks = []
         self.results = []
         self.east = {}
+        self.east_alt = {}         # the other outcome of a block that may see either off_enable
         self.east_count = 0
         self.chain_id = None
         self.chain_position = 0
@@ -449,6 +463,10 @@ class Nlf:
         self.record_low = None     # words written, if a ring reset clears the record
         self.record_high = None    # words written, if it keeps it
         self.ring_ready = None
+        self.ring_delay = 0        # release of a ring reset that returned at its first edge
+        self.off_enable = None
+        self.off_events = []       # (point, value) of every CONTROL write and ring reset
+        self.event_end = None      # timeline end when a command returned at its CONTROL change
 
         self.core_ready = None
         self.active = None
@@ -560,13 +578,18 @@ class Nlf:
             raise Uncertain("ring access before a ring reset")
         if follows_ring_reset and queued:
             return "dropped", 0, 0
-        if self.time.elapsed(self.ring_ready, point)[0] < RING_DROP_MAX:
+        if self.time.elapsed(self.ring_ready, point)[0] < RING_DROP_MAX + self.ring_delay:
             raise Uncertain("ring access inside the drop window after a ring reset")
-        if self.core_ready is not None and self.time.elapsed(self.core_ready, point)[0] < CORE_SETTLE:
+        # CONTROL lives in the node alone, so a core reset never holds it up.
+        settling = self.core_ready is not None and self.time.elapsed(self.core_ready, point)[0] < CORE_SETTLE
+        if settling and address != ADDR_CONTROL:
             raise Uncertain("ring access while the core reset settles")
 
         if write:
-            return self._write(address, data & 0xFFFFFFFF, point), 0, 0
+            outcome = self._write(address, data & 0xFFFFFFFF, point)
+            if address == ADDR_CONTROL and queued:
+                self.event_end = self.time.now
+            return outcome, 0, 0
         value, mask = self._read(address, point)
         return "taken", value, mask
 
@@ -578,6 +601,8 @@ class Nlf:
         elif address == ADDR_COMMIT:
             if data & 1:
                 return self._commit(point)
+        elif address == ADDR_CONTROL:
+            self._off_change(point, bool(data & 1))
         elif address == ADDR_WADDR:
             self.waddr = data & 63
         elif ADDR_WDATA <= address < ADDR_WDATA + 16:
@@ -671,6 +696,10 @@ class Nlf:
             value = (self.lam[address - ADDR_LAMBDA] if address < ADDR_RATE
                      else self.rates[address - ADDR_RATE])
             return (0, 0) if value is None else (value, 0xFFFFFFFF)
+        if address == ADDR_CONTROL:
+            if self.off_enable is None:
+                return 0, 0xFFFFFFFE
+            return int(self.off_enable), 0xFFFFFFFF
         if address in (ADDR_CLEAR, ADDR_COMMIT):
             return 0, 0
         return 0, 0xFFFFFFFF
@@ -706,11 +735,18 @@ class Nlf:
         self.last_command = "wait"
 
     # WEST STREAM
-    def block(self, west, gap=None, now=False):
-        """Send one block; returns its east index, or None if the design drops it."""
+    def block(self, west, gap=None, now=False, edge=None):
+        """Send one block; returns its east index, or None if the design drops it.
+
+        With edge K the sob beat is taken at the K-th clk edge after the
+        CONTROL change that the previous command ended on.
+        """
         live = [b for b in self.blocks if not b.cut]
         previous = live[-1] if live else None
-        if now:
+        if edge is not None:
+            assert edge >= 1 and self.event_end == self.time.now, "edge needs a CONTROL change just before"
+            point = self.time.advance(edge - 1, edge)
+        elif now:
             point = self.time.advance(1, 1)
         else:
             period = BLOCK_PERIOD if gap is None else gap
@@ -741,6 +777,7 @@ class Nlf:
         finished = self.framer.push(west)
         if finished is None:
             return None
+        west.off_tag = west.off and self._off_enable_at(start, edge)
         if previous is not None and not previous.row_last and previous.next_start is None:
             previous.next_start = start
         west.start = start
@@ -765,8 +802,38 @@ class Nlf:
         result = filter_block(padded, block.source, block.picture_rows, block.qp, block.slice,
                               block.weights, lam, rates)
         result.block = block
+        result.decided = result.candidate
+        sent_off = switched_off(result) if block.weights is not None else result
+        if block.off_tag is None:
+            self.east_alt[block.east_index] = east_beats(sent_off)
+        elif block.off_tag:
+            result = sent_off
         self.results.append(result)
         self.east[block.east_index] = east_beats(result)
+
+    # OFF WINDOW
+    def _off_change(self, point, value):
+        self.off_events.append((point, value))
+        self.off_enable = value
+
+    def _off_enable_at(self, start, edge=None):
+        """off_enable as the tag of a block starting at start sees it, None if either.
+
+        A sob beat taken at the first clk edge after a change sees the old
+        value, one taken at the third or later the new, one at the second
+        either.
+        """
+        value = None
+        for index, (point, new) in enumerate(self.off_events):
+            if edge is not None and index == len(self.off_events) - 1:
+                low = high = edge - 0.5     # the change lies edge - 1 to edge cycles before
+            else:
+                low, high = self.time.elapsed(point, start)
+            if low > 2:
+                value = new
+            elif high > 1 and value != new:
+                value = None
+        return value
 
     def drain(self):
         low = high = 0.0
@@ -807,13 +874,24 @@ class Nlf:
             self.sticky[CORE_RESET_SEEN] = True if ring_seen else None
         self.last_command = "reset core"
 
-    def reset_ring(self, cycles):
+    def reset_ring(self, cycles, early=False):
+        if early:
+            # The command returns at the first ring edge of the reset and the
+            # release follows while later commands run.
+            point = self.time.advance(0.5 * RING_CYCLE, 2 * RING_CYCLE)
+            self._clear_node(point)
+            self.ring_delay = (cycles + 1) * RING_CYCLE
+            self.event_end = self.time.now
+            self.last_command = "reset ring early"
+            return
         point = self.time.advance(cycles * RING_CYCLE, (cycles + 1) * RING_CYCLE)
         self._clear_node(point)
         self.last_command = "reset ring"
 
     def _clear_node(self, point):
         self.ring_ready = (point[1], point[1])
+        self.ring_delay = 0
+        self._off_change(point, False)
         self.waddr = 0
         self.wdata = [0] * 16
         for bit in self.sticky:
@@ -825,8 +903,9 @@ class Nlf:
     def reset_both(self, nanoseconds):
         clk = -(-nanoseconds // CLK_NS)
         ring = -(-nanoseconds // RING_NS) * RING_CYCLE
+        start = self.time.now
         self.reset_core(max(clk, ring))
-        self._clear_node(self.time.now)
+        self._clear_node((start[0], self.time.now[1]))
         self.sticky[CORE_RESET_SEEN] = None
         self.last_command = "reset both"
 

@@ -174,6 +174,134 @@ class Ring(unittest.TestCase):
         self.assertEqual(model.ring(False, nlf.ADDR_WADDR)[1], 5)
 
 
+# Head 0 at scale 16 lifts every sample by 100, so a source 100 above the
+# reconstruction makes candidate 1 the only one without distortion.
+LIFT = zero_weights(bh=[100, -100], mh=[1, 1], scale=[[16, 0, 0, 0], [0, 0, 0, 0]])
+
+
+def lifted_block(off):
+    recon = np.random.default_rng(5).integers(200, 800, (64, 64))
+    return nlf.WestBlock(recon, recon + 100, 30, 0, 1, 1, 1, 0, off)
+
+
+def started(params=True):
+    model = nlf.Nlf()
+    model.reset_both(100)
+    model.wait(400)
+    if params:
+        model.active, model.params_valid, model.active_trusted = LIFT, True, True
+        model.copies[0] = ([0] * 64, [0] * nlf.CANDIDATES)
+    return model
+
+
+def east_fields(beats):
+    """Candidate, forced and the leftmost sample of each beat of the first row."""
+    first = beats[0]
+    return first >> 40 & 15, first >> 46 & 1, [beat & 1023 for beat in beats[:16]]
+
+
+def first_row(samples):
+    return [int(sample) for sample in samples[0, ::4]]
+
+
+class Control(unittest.TestCase):
+    def test_register(self):
+        model = started()
+        self.assertEqual(model.ring(False, nlf.ADDR_CONTROL)[1:], (0, 0xFFFFFFFF))
+        model.ring(True, nlf.ADDR_CONTROL, 0xFFFFFFFF)
+        self.assertEqual(model.ring(False, nlf.ADDR_CONTROL)[1:], (1, 0xFFFFFFFF))
+        model.ring(True, nlf.ADDR_CONTROL, 0xFFFFFFFE)
+        self.assertEqual(model.ring(False, nlf.ADDR_CONTROL)[1:], (0, 0xFFFFFFFF))
+
+    def test_resets(self):
+        model = started()
+        model.ring(True, nlf.ADDR_CONTROL, 1)
+        model.reset_core(136)
+        model.wait(400)
+        self.assertEqual(model.ring(False, nlf.ADDR_CONTROL)[1:], (1, 0xFFFFFFFF))
+        model.reset_ring(4)
+        model.wait(400)
+        self.assertEqual(model.ring(False, nlf.ADDR_CONTROL)[1:], (0, 0xFFFFFFFF))
+
+    def test_unknown_before_ring_reset(self):
+        model = nlf.Nlf()
+        self.assertEqual(model._read(nlf.ADDR_CONTROL, model.time.now), (0, 0xFFFFFFFE))
+
+    def test_sob_bit(self):
+        beats = lifted_block(True).beats(np.random.default_rng(2))
+        self.assertEqual(beats[0] >> 95, 1)
+        self.assertEqual(beats[0] >> 80 & 0x7FFF, lifted_block(False).beats()[0] >> 80)
+        self.assertTrue(nlf.WestBlock.from_beats(beats).off)
+        self.assertFalse(nlf.WestBlock.from_beats(lifted_block(False).beats()).off)
+
+
+class Off(unittest.TestCase):
+    def send(self, model, off=True, **options):
+        west = lifted_block(off)
+        model.block(west, **options)
+        return west, model.finish()[-1]
+
+    def test_filtered(self):
+        west, east = self.send(started(), off=False)
+        self.assertEqual(east_fields(east), (1, 0, first_row(west.recon + 100)))
+
+    def test_needs_off_enable(self):
+        plain = self.send(started(), off=False)[1]
+        west, east = self.send(started())
+        self.assertIs(west.off_tag, False)
+        self.assertEqual(east, plain)
+
+    def test_candidate_zero_not_forced(self):
+        model = started()
+        model.ring(True, nlf.ADDR_CONTROL, 1)
+        model.wait(400)
+        west, east = self.send(model)
+        self.assertIs(west.off_tag, True)
+        self.assertEqual(east_fields(east), (0, 0, first_row(west.recon)))
+
+    def test_forced_stays_forced(self):
+        model = started(params=False)
+        model.params_valid = False
+        model.ring(True, nlf.ADDR_CONTROL, 1)
+        model.wait(400)
+        west, east = self.send(model)
+        self.assertIs(west.off_tag, True)
+        self.assertEqual(east_fields(east)[:2], (0, 1))
+
+    def test_window_edges(self):
+        for edge, seen in ((1, False), (2, None), (3, True), (9, True)):
+            model = started()
+            model.ring(True, nlf.ADDR_CONTROL, 1, queued=True)
+            west, east = self.send(model, edge=edge)
+            self.assertIs(west.off_tag, seen, edge)
+            if seen is None:
+                self.assertEqual(east_fields(east)[:2], (1, 0))
+                self.assertEqual(east_fields(model.east_alt[west.east_index])[:2], (0, 0))
+
+    def test_window_from_timeline(self):
+        model = started()
+        model.ring(True, nlf.ADDR_CONTROL, 1, queued=True)
+        self.assertIsNone(self.send(model, now=True)[0].off_tag)
+        model = started()
+        model.ring(True, nlf.ADDR_CONTROL, 1, queued=True)
+        model.wait(3)
+        self.assertIs(self.send(model, now=True)[0].off_tag, True)
+
+    def test_ring_reset_window(self):
+        for edge, seen in ((1, True), (2, None), (3, False)):
+            model = started()
+            model.ring(True, nlf.ADDR_CONTROL, 1)
+            model.wait(400)
+            model.reset_ring(4, early=True)
+            self.assertIs(self.send(model, edge=edge)[0].off_tag, seen, edge)
+
+    def test_edge_needs_change(self):
+        model = started()
+        model.ring(True, nlf.ADDR_CONTROL, 1)
+        with self.assertRaises(AssertionError):
+            model.block(lifted_block(True), edge=3)
+
+
 class Beats(unittest.TestCase):
     def test_round_trip(self):
         rng = np.random.default_rng(3)

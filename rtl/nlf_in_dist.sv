@@ -12,11 +12,13 @@ module nlf_in_dist
   input  logic        cur_pair,
   input  logic        cur_lcopy,
   input  logic        params_valid,
+  input  logic        off_enable,
 
   output logic        start_valid,
   output block_tag_t  start_tag,
   output logic        ready_valid,
   output block_tag_t  ready_tag,
+  output logic        ready_off,
 
   output logic        qw_valid  [4],
   output logic        qw_buffer [4],
@@ -84,6 +86,7 @@ module nlf_in_dist
     .cur_pair      (cur_pair),
     .cur_lcopy     (cur_lcopy),
     .params_valid  (params_valid),
+    .off_enable    (off_enable),
     .block_active  (block_active),
     .tick          (tick),
     .top_on        (top_on),
@@ -102,7 +105,8 @@ module nlf_in_dist
     .start_valid   (start_valid),
     .start_tag     (start_tag),
     .ready_valid   (ready_valid),
-    .ready_tag     (ready_tag)
+    .ready_tag     (ready_tag),
+    .ready_off     (ready_off)
   );
 
   nlf_in_row_buffer u_row (

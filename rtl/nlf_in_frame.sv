@@ -10,6 +10,7 @@ module nlf_in_frame
   input  logic        cur_pair,
   input  logic        cur_lcopy,
   input  logic        params_valid,
+  input  logic        off_enable,       // synchronized CONTROL bit
 
   output logic        block_active,
   output logic [10:0] tick,             // cycles since the sob beat, 0 when idle
@@ -31,7 +32,8 @@ module nlf_in_frame
   output logic        start_valid,
   output block_tag_t  start_tag,
   output logic        ready_valid,
-  output block_tag_t  ready_tag
+  output block_tag_t  ready_tag,
+  output logic        ready_off
 );
 
   // The top halo is read from the line store once the top engines have
@@ -39,11 +41,14 @@ module nlf_in_frame
   localparam logic [10:0] TOP_START = 11'd592;
   localparam logic [10:0] READY_TICK = 11'd1100;
   localparam logic [10:0] LAST_TICK = 11'd1102;
+  localparam int WEST_OFF = 95;
 
   logic       synced;
   logic       next_buffer;
   block_tag_t tag_store [2];
   block_tag_t new_tag;
+  logic       store_off [2];            // off bit of each tag_store entry
+  logic       new_off;
 
   logic       sob;
   logic       block_start;
@@ -130,6 +135,8 @@ module nlf_in_frame
     new_tag.qp = port_data[WEST_QP_LSB +: 6];
   end
 
+  assign new_off = port_data[WEST_OFF] & off_enable;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       next_buffer <= 1'b0;
@@ -146,6 +153,7 @@ module nlf_in_frame
   always_ff @(posedge clk) begin
     if (capture) begin
       tag_store[next_buffer] <= new_tag;
+      store_off[next_buffer] <= new_off;
       first_in_row <= port_data[WEST_ROW_FIRST];
       last_in_row <= port_data[WEST_ROW_LAST];
       first_ctu_row <= port_data[WEST_CTU_FIRST];
@@ -192,8 +200,10 @@ module nlf_in_frame
   always_ff @(posedge clk) begin
     if (tick == READY_TICK) begin
       ready_tag <= tag_store[~buffer];
+      ready_off <= store_off[~buffer];
     end else if (tick == READY_TICK + 11'd1) begin
       ready_tag <= tag_store[buffer];
+      ready_off <= store_off[buffer];
     end
   end
 

@@ -10,6 +10,7 @@ module nlf_rd_decision
 
   input  logic                       compute_valid,
   input  block_tag_t                 compute_tag,
+  input  logic                       compute_off,
   input  logic                       compute_res_buffer,
 
   output logic                       lut_copy,
@@ -42,12 +43,14 @@ module nlf_rd_decision
   // LOOKUP_LATENCY + 2 cycles after the previous block's last one. The schedule
   // puts a whole block of compute between them.
   block_tag_t tag_entry [2];
+  logic       entry_off [2];
   logic       buffer_entry [2];
   logic [1:0] entry_valid;
   logic       write_slot;
   logic       lookup_slot;
   logic       head_slot;
   block_tag_t head_tag;
+  logic       head_off;
   logic       head_buffer;
   logic       lookup_copy;
   logic [5:0] lookup_qp;
@@ -58,6 +61,7 @@ module nlf_rd_decision
   always_ff @(posedge clk) begin
     if (compute_valid) begin
       tag_entry[write_slot] <= compute_tag;
+      entry_off[write_slot] <= compute_off;
       buffer_entry[write_slot] <= compute_res_buffer;
     end
   end
@@ -84,6 +88,7 @@ module nlf_rd_decision
   end
 
   assign head_tag = tag_entry[head_slot];
+  assign head_off = entry_off[head_slot];
   assign head_buffer = buffer_entry[head_slot];
   assign lookup_copy = tag_entry[lookup_slot].lcopy;
   assign lookup_qp = tag_entry[lookup_slot].qp;
@@ -357,6 +362,8 @@ module nlf_rd_decision
   end
 
   // RESULT
+  // A block sent with off takes candidate 0. Forced follows params_valid
+  // alone, since result_tag takes the tag unchanged.
   logic [3:0]              result_candidate;
   logic                    result_buffer;
   block_tag_t              result_tag;
@@ -364,7 +371,7 @@ module nlf_rd_decision
 
   always_ff @(posedge clk) begin
     if (decide) begin
-      result_candidate <= head_tag.params_valid ? best_index : 4'd0;
+      result_candidate <= (head_tag.params_valid & ~head_off) ? best_index : 4'd0;
       result_buffer <= head_buffer;
       result_tag <= head_tag;
     end

@@ -22,7 +22,10 @@ module nlf_ring_node (
   // FROM THE PARAMETER STORE
   input  logic          xfer_ack,
   input  logic          commit_ack,
-  input  logic [4:0]    core_status     // copy_busy, core_in_reset, pair_busy, active_pair, params_valid
+  input  logic [4:0]    core_status,    // copy_busy, core_in_reset, pair_busy, active_pair, params_valid
+
+  // TO THE DISTRIBUTOR
+  output logic          off_enable
 );
 
   localparam logic [31:0] ID_VALUE = 32'h4E4C_4631;
@@ -30,6 +33,7 @@ module nlf_ring_node (
   localparam logic [15:0] ADDR_STATUS = 16'h0001;
   localparam logic [15:0] ADDR_CLEAR = 16'h0002;
   localparam logic [15:0] ADDR_COMMIT = 16'h0003;
+  localparam logic [15:0] ADDR_CONTROL = 16'h0004;
   localparam logic [15:0] ADDR_WADDR = 16'h0010;
   localparam logic [11:0] PAGE_WDATA = 12'h002;     // 0x0020 to 0x002F
   localparam logic [9:0]  PAGE_LAMBDA = 10'h004;    // 0x0100 to 0x013F
@@ -76,6 +80,7 @@ module nlf_ring_node (
   logic       hit_status;
   logic       hit_clear;
   logic       hit_commit;
+  logic       hit_control;
   logic       hit_waddr;
   logic       hit_wdata;
   logic       hit_lambda;
@@ -88,6 +93,7 @@ module nlf_ring_node (
   assign hit_status = flit_address == ADDR_STATUS;
   assign hit_clear = flit_address == ADDR_CLEAR;
   assign hit_commit = flit_address == ADDR_COMMIT;
+  assign hit_control = flit_address == ADDR_CONTROL;
   assign hit_waddr = flit_address == ADDR_WADDR;
   assign hit_wdata = flit_address[15:4] == PAGE_WDATA;
   assign hit_lambda = flit_address[15:6] == PAGE_LAMBDA;
@@ -129,6 +135,15 @@ module nlf_ring_node (
   assign commit_take = commit_request & ~commit_refusal;
 
   assign clear_write = write_taken & hit_clear;
+
+  // CONTROL
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      off_enable <= 1'b0;
+    end else if (write_taken && hit_control) begin
+      off_enable <= flit_data[0];
+    end
+  end
 
   // CLOCK GATES
   logic stage_clk;
@@ -336,6 +351,9 @@ module nlf_ring_node (
     end
     if (hit_status) begin
       read_value = {19'd0, status};
+    end
+    if (hit_control) begin
+      read_value = {31'd0, off_enable};
     end
     if (hit_waddr) begin
       read_value = {26'd0, waddr};

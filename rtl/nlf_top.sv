@@ -76,8 +76,10 @@ module nlf_top
   block_tag_t start_tag;
   logic       ready_valid;
   block_tag_t ready_tag;
+  logic       ready_off;
   logic       compute_valid;
   block_tag_t compute_tag;
+  logic       compute_off;
   logic       compute_res_buffer;
   logic       out_valid;
   block_tag_t out_tag;
@@ -111,6 +113,8 @@ module nlf_top
   logic           xfer_ack;
   logic           commit_ack;
   logic [4:0]     core_status;
+  logic           off_enable;
+  logic           off_enable_sync;
 
   // ENGINE PORTS
   logic                     wt_valid [4];
@@ -140,10 +144,12 @@ module nlf_top
     .cur_pair     (cur_pair),
     .cur_lcopy    (cur_lcopy),
     .params_valid (params_valid),
+    .off_enable   (off_enable_sync),
     .start_valid  (start_valid),
     .start_tag    (start_tag),
     .ready_valid  (ready_valid),
     .ready_tag    (ready_tag),
+    .ready_off    (ready_off),
     .qw_valid     (qw_valid),
     .qw_buffer    (qw_buffer),
     .qw_addr      (qw_addr),
@@ -169,7 +175,14 @@ module nlf_top
     .table_rates    (table_rates),
     .xfer_ack       (xfer_ack),
     .commit_ack     (commit_ack),
-    .core_status    (core_status)
+    .core_status    (core_status),
+    .off_enable     (off_enable)
+  );
+
+  nlf_sync u_off_sync (
+    .clk (clk),
+    .d   (off_enable),
+    .q   (off_enable_sync)
   );
 
   // PARAMETER STORE
@@ -210,6 +223,7 @@ module nlf_top
     .rst_n              (seq_rst_n),
     .ready_valid        (ready_valid),
     .ready_tag          (ready_tag),
+    .ready_off          (ready_off),
     .wmem_write         (wmem_write),
     .wmem_pair          (wmem_pair),
     .wmem_addr          (wmem_addr),
@@ -222,6 +236,7 @@ module nlf_top
     .wt_data            (wt_data),
     .compute_valid      (compute_valid),
     .compute_tag        (compute_tag),
+    .compute_off        (compute_off),
     .compute_res_buffer (compute_res_buffer)
   );
 
@@ -237,6 +252,7 @@ module nlf_top
     .dist_sum           (dist_sum),
     .compute_valid      (compute_valid),
     .compute_tag        (compute_tag),
+    .compute_off        (compute_off),
     .compute_res_buffer (compute_res_buffer),
     .lut_copy           (lut_copy),
     .lut_qp             (lut_qp),

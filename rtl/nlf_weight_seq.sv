@@ -6,6 +6,7 @@ module nlf_weight_seq
   input  logic                   rst_n,
   input  logic                   ready_valid,
   input  block_tag_t             ready_tag,
+  input  logic                   ready_off,
   input  logic                   wmem_write,
   input  logic                   wmem_pair,
   input  logic [5:0]             wmem_addr,
@@ -18,6 +19,7 @@ module nlf_weight_seq
   output logic [WEIGHT_BITS-1:0] wt_data [4],
   output logic                   compute_valid,
   output block_tag_t             compute_tag,
+  output logic                   compute_off,
   output logic                   compute_res_buffer
 );
 
@@ -37,6 +39,7 @@ module nlf_weight_seq
   // READY QUEUE
   logic [1:0] queue_count;
   block_tag_t queue_tag [2];
+  logic       queue_off [2];
   logic       start;
 
   always_ff @(posedge clk) begin
@@ -44,24 +47,31 @@ module nlf_weight_seq
       queue_count <= '0;
       queue_tag[0] <= '0;
       queue_tag[1] <= '0;
+      queue_off[0] <= 1'b0;
+      queue_off[1] <= 1'b0;
     end else begin
       case ({ready_valid, start})
         2'b10: begin
           if (queue_count != 2'd2) begin
             queue_tag[queue_count[0]] <= ready_tag;
+            queue_off[queue_count[0]] <= ready_off;
             queue_count <= queue_count + 1'b1;
           end
         end
         2'b01: begin
           queue_tag[0] <= queue_tag[1];
+          queue_off[0] <= queue_off[1];
           queue_count <= queue_count - 1'b1;
         end
         2'b11: begin
           if (queue_count == 2'd1) begin
             queue_tag[0] <= ready_tag;
+            queue_off[0] <= ready_off;
           end else begin
             queue_tag[0] <= queue_tag[1];
+            queue_off[0] <= queue_off[1];
             queue_tag[1] <= ready_tag;
+            queue_off[1] <= ready_off;
           end
         end
         default: begin
@@ -282,11 +292,13 @@ module nlf_weight_seq
     if (!rst_n) begin
       compute_valid <= 1'b0;
       compute_tag <= '0;
+      compute_off <= 1'b0;
       compute_res_buffer <= 1'b0;
     end else begin
       compute_valid <= start;
       if (start) begin
         compute_tag <= queue_tag[0];
+        compute_off <= queue_off[0];
         compute_res_buffer <= next_res;
       end
     end

@@ -1,6 +1,6 @@
 #!/bin/bash
 # Runs every check that a landing must pass. A project check whose key stands in
-# signoff/pending stays open; sign-off reads that list itself.
+# tb/pending stays open; sign-off reads that list itself.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
@@ -17,8 +17,8 @@ step() {
     return 0
   fi
   tail -30 build/ci/$name.log
-  if grep -q "^$name[[:space:]]" signoff/pending; then
-    echo "=== $name: open, listed in signoff/pending" | tee -a build/ci/summary.txt
+  if grep -q "^$name[[:space:]]" tb/pending; then
+    echo "=== $name: open, listed in tb/pending" | tee -a build/ci/summary.txt
     return 0
   fi
   echo "=== $name: FAIL" | tee -a build/ci/summary.txt
@@ -33,13 +33,6 @@ step cases python3 model/make_cases.py
 step cases_committed git diff --exit-code --stat tests/cases
 step columns4 tools/bench_columns4.sh
 step qp_plane python3 scripts/qp_plane_proof.py
-
-# RELEASE 1.1 SOURCES, MODEL AND CASES
-step eco_sources make eco-sources
-step eco_model python3 -m unittest discover -s build/eco/src/model
-step eco_cases python3 build/eco/src/model/make_cases.py --cases tests/cases
-step eco_cases_committed git diff --exit-code --stat tests/cases
-step eco_reset_x make check-reset-x-eco
 
 # FUNCTION AT BOTH LEVELS, BESIDE THE FLOW
 step top_function signoff run signoff/nlf_top.toml --only lock,design,bench,mutants,coverage --out build/ci/top_function &
@@ -68,24 +61,13 @@ step top_gate python3 scripts/flow_gate.py --level nlf_top \
   --layout build/ci/top_layout.txt
 step top_equivalence make eq-top TOP_EQ_STAGE=6_final
 
-# RELEASE 1.1 ECO ON THE ROUTED TOP
-# Its function runs once the other function runs are done, to keep the
-# machine's load, and with it the bench's run time, down.
-wait $top_function || status=1
-wait $engine_function || status=1
-step eco_function signoff run signoff/nlf_top_eco.toml --only lock,design,bench,mutants --out build/ci/eco_function &
-eco_function=$!
-step eco_flow make eco-top
-step eco_gate make eco-layout-gate
-step engine_unchanged make engine-unchanged
-step eco_equivalence make eco-eq
-
 # FLOORPLAN, SCAN AND OWN TARGETS
 step floorplan make check
 step own_checks make own-checks
 
+wait $top_function || status=1
+wait $engine_function || status=1
 wait $engine_equivalence || status=1
-wait $eco_function || status=1
 echo "=== summary"
 cat build/ci/summary.txt
 exit $status

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Holds a level's last flow stage to what a landing needs.
 
-Negative slack in any scene and router violations fail unless signoff/pending
+Negative slack in any scene and router violations fail unless tb/pending
 lists the level's slack or routing item; unrouted nets, supply pins on no net
 and illegal macros always fail.
 """
@@ -43,7 +43,7 @@ def main():
     parser.add_argument("--level", required=True)
     parser.add_argument("--record", required=True, action="append", help="records of figures, the last stage's last")
     parser.add_argument("--layout", help="counts of the routed layout, when the stage is routed")
-    parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--pending", default="tb/pending")
     args = parser.parse_args()
 
     record = {}

@@ -31,3 +31,10 @@ macro_mw.fakeram_256x64 = 1.5
 [[goal]]
 figure = "die_area_um2"
 max = 21430
+
+# POWER ON THE WORKLOAD
+# Release 1.2: each macro's clock runs only in the cycles of its chip enable.
+# Planned at about 38 mW an engine, from 71.2 mW in release 1.1.
+[[goal]]
+figure = "power_mw"
+max = 42

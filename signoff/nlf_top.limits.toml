@@ -80,3 +80,10 @@ max = 2112000
 [[goal]]
 figure = "die_area_um2"
 max = 173650
+
+# POWER ON THE WORKLOAD
+# Release 1.2: each SRAM's clock runs only in the cycles of its chip enable.
+# Planned at about 195 mW with the four engines, from 337.2 mW in release 1.1.
+[[goal]]
+figure = "power_mw"
+max = 210

@@ -103,12 +103,6 @@ modes = ["shift"]
 output_ns = [0.0, 5.0]
 load_ff = 3.0
 
-# RESERVED WEST BIT
-[[allow]]
-what = "unread_input"
-names = ["west_data[95]"]
-reason = "bit 95 of the west beat is reserved and ignored, as the interface note gives it"
-
 # CROSSINGS
 [[crossing]]
 scheme = "reset"
@@ -131,6 +125,11 @@ reason = "the core's reset state reaches the ring node through a two-stage synch
 scheme = "synchroniser"
 from = ["u_param_store.commit_ack", "u_param_store.copy_busy", "u_param_store.cur_pair", "u_param_store.pair_busy", "u_param_store.params_valid", "u_param_store.xfer_ack", "u_ring_node.commit_req", "u_ring_node.xfer_req"]
 reason = "four-phase requests and acknowledges of weight words and commits, and the core's status levels, each a flop into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.off_enable"]
+reason = "CONTROL.off_enable is a level, a flop into a two-stage synchronizer, and a block's tag samples it at the capture"
 
 [[crossing]]
 scheme = "qualified"

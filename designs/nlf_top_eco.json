@@ -1,111 +1,0 @@
-{
-  "top": "nlf_top",
-  "files": [
-    "build/eco/src/rtl/nlf_pkg.sv",
-    "build/eco/src/rtl/nlf_sync.sv",
-    "build/eco/src/rtl/nlf_reset_sync.sv",
-    "build/eco/src/rtl/nlf_clock_gate.sv",
-    "build/eco/src/rtl/nlf_sram_256x64.sv",
-    "build/eco/src/rtl/nlf_sram_64x256.sv",
-    "build/eco/src/rtl/nlf_sram_2048x39.sv",
-    "build/eco/src/rtl/nlf_rf_128x64.sv",
-    "build/eco/src/rtl/nlf_input_buffer.sv",
-    "build/eco/src/rtl/nlf_line_buffer.sv",
-    "build/eco/src/rtl/nlf_residual_buffer.sv",
-    "build/eco/src/rtl/nlf_mac_column.sv",
-    "build/eco/src/rtl/nlf_requant.sv",
-    "build/eco/src/rtl/nlf_heads.sv",
-    "build/eco/src/rtl/nlf_sse.sv",
-    "build/eco/src/rtl/nlf_filtered_out.sv",
-    "build/eco/src/rtl/nlf_engine_params.sv",
-    "build/eco/src/rtl/nlf_engine.sv",
-    "build/eco/src/rtl/nlf_in_frame.sv",
-    "build/eco/src/rtl/nlf_in_row_buffer.sv",
-    "build/eco/src/rtl/nlf_in_line_store.sv",
-    "build/eco/src/rtl/nlf_in_halo_store.sv",
-    "build/eco/src/rtl/nlf_in_quadrant.sv",
-    "build/eco/src/rtl/nlf_in_dist.sv",
-    "build/eco/src/rtl/nlf_qp_cond.sv",
-    "build/eco/src/rtl/nlf_weight_station.sv",
-    "build/eco/src/rtl/nlf_weight_seq.sv",
-    "build/eco/src/rtl/nlf_rd_decision.sv",
-    "build/eco/src/rtl/nlf_out_merge.sv",
-    "build/eco/src/rtl/nlf_ring_node.sv",
-    "build/eco/src/rtl/nlf_param_store.sv",
-    "build/eco/src/rtl/nlf_top.sv"
-  ],
-  "inc": [],
-  "clocks": [
-    {
-      "port": "clk",
-      "period_ns": 0.7407,
-      "target_ns": 0.7407
-    },
-    {
-      "port": "ring_clk",
-      "period_ns": 10.0,
-      "target_ns": 10.0
-    }
-  ],
-  "reset": {
-    "port": "rst_n",
-    "active": "low",
-    "sync": false
-  },
-  "more_resets": [
-    {
-      "port": "ring_rst_n",
-      "active": "low",
-      "sync": false
-    }
-  ],
-  "bench": {
-    "top": "nlf_tb",
-    "files": [
-      "build/eco/src/tb/nlf_tb.sv"
-    ],
-    "inc": [],
-    "data": [
-      "tests/cases"
-    ],
-    "seconds": 40,
-    "plusargs": [
-      "+test=workload",
-      "+test=edges",
-      "+test=commits",
-      "+test=core_reset",
-      "+test=ring_reset",
-      "+test=reset_min",
-      "+test=handshake",
-      "+test=decisions",
-      "+test=off_blocks",
-      "+test=off_window",
-      "+test=reset_min +bit95=random"
-    ],
-    "timescale": "1ns/1ps"
-  },
-  "spec": "doc/plan.rst",
-  "model": "build/eco/src/model/nlf_model.py",
-  "macros": [
-    "fakeram_256x64",
-    "fakeram7_64x256",
-    "fakeram7_2048x39",
-    "fakeregfile_128x64",
-    "nlf_engine"
-  ],
-  "platform": "asap7",
-  "flow": {
-    "config": null,
-    "sdc": [
-      "constraints/nlf_top.func.sdc"
-    ]
-  },
-  "goal": {
-    "figure": null,
-    "claimed": null
-  },
-  "lineage": {
-    "kind": "own",
-    "documents": []
-  }
-}
