@@ -5,7 +5,7 @@ CHECKS ?= build/checks
 CHECK_LIBS = $(SS_LIBS) $(call macro_libs,$(ENGINE_MACROS) $(TOP_MACROS))
 
 .PHONY: own-checks check-weight-path check-hold-slvt check-hold-slvt-engine check-hold-slvt-top \
-        check-scan check-scan-engine check-scan-top check-reset-x check-reset-x-eco
+        check-scan check-scan-engine check-scan-top check-reset-x
 
 own-checks: check-weight-path check-hold-slvt check-scan check-reset-x
 
@@ -78,19 +78,10 @@ check-scan-top: $(TOP_SCAN_NETLIST) $(ENGINE_SCAN_NETLIST) $(CHECKS)/cells.v $(C
 	$(call scan_shift,nlf_top,$(TOP_SCAN_NETLIST) $(ENGINE_SCAN_NETLIST),-DLEVEL_TOP,40,$(ENGINE_SCAN_NETLIST))
 
 # FOUR-STATE RESET
-RESET_X_TESTS ?= reset_min core_reset
+# The resets run with X on west_data[95] and CONTROL never written, as a
+# sender and host that never use the filter-off leave them, then the off cases.
+RESET_X_TESTS ?= reset_min,bit95=x core_reset,bit95=x off_blocks off_window
 
 check-reset-x:
 	python3 scripts/reset_x.py --tests $(RESET_X_TESTS) --log-dir $(CHECKS)/reset_x \
 	  --run "$(SIMULATOR) sim -f tb/bench.f --top nlf_tb --seed 1 --threads $(THREADS) +test={test}"
-
-# FOUR-STATE RESET, RELEASE 1.1
-# The patched sources run with X on west_data[95] and CONTROL never written, as
-# a 1.0 sender and host leave them, then the off cases as they are.
-RESET_X_ECO_TESTS ?= reset_min,bit95=x core_reset,bit95=x off_blocks off_window
-
-check-reset-x-eco: eco-sources
-	@mkdir -p $(CHECKS)/reset_x_eco
-	sed 's|^|$(ECO_SRC)/|' $(ECO_SRC)/tb/bench.f > $(CHECKS)/reset_x_eco/bench.f
-	python3 scripts/reset_x.py --tests $(RESET_X_ECO_TESTS) --log-dir $(CHECKS)/reset_x_eco \
-	  --run "$(SIMULATOR) sim -f $(CHECKS)/reset_x_eco/bench.f --top nlf_tb --seed 1 --threads $(THREADS) +test={test}"
