@@ -160,3 +160,49 @@ C9    minor     A chip that keeps the 1.0 top's scan          The integration no
                 up to 5 flops longer (run 15), and the        placement, netlist, parasitics and scan
                 patterns fail.                                patterns.
 ====  ========  ============================================  ============================================  ============================================
+
+Review of release 1.2
+---------------------
+
+This review read the release 1.2 plan (SRAM clock gating) against the released
+1.1 design, its bench and its clock notes, and the kit's Liberty tables of the
+clock gate and the SRAMs. Findings D1 to D6 name the check that covers each.
+
+====  ========  ============================================  ============================================  ============================================
+id    severity  failing case                                  fix                                           covered by
+====  ========  ============================================  ============================================  ============================================
+D1    serious   The kit's smallest clock gate cannot drive    Each gate drives one clock buffer sized for   sign-off's ``clocks`` and ``electrical`` at
+                an SRAM clock pin. The macro's ``clk`` is a   the pin, or is a larger gate cell, placed     both levels; clock slew of every SRAM pin at
+                25 fF load, and from an x1 gate the slew is   beside its macro. The gated SRAM pins are in  SS, TT and FF in the clock arrival table
+                about 220 ps at TT and 250 to 360 ps at SS,   the slew and arrival checks at every corner.
+                with up to 180 ps of delay, against a 60 ps
+                slew bar and a macro table that ends at 227
+                ps.
+D2    serious   A gate balanced as a sink puts its macro pin  The macro pin is the balanced sink. Each      the clock arrival table (SRAM pins behind
+                one gate delay late: the pin lands 50 to 70   gate hangs from a tree node one               their gates, SS and FF); the post-route
+                ps late at SS, skew in an engine passes 60    gate-plus-buffer delay ahead of the flops'    stage, which fails on a pin more than 5 ps
+                ps, every SRAM read path loses that time,     mean, placed by the flow's clock scripts.     from the flops' mean; flat timing; the
+                and about 1,800 macro inputs need hold delay  The post-route stage sizes the buffer after   hold-buffer share
+                at FF.                                        each gate for SS and FF. The enable path is
+                                                              timed against that lead.
+D3    serious   With the bench locked, an enable fault that   A check in a file of its own, bound to the    sign-off's ``mutants`` at both levels; the
+                leaves the ports unchanged survives: a        design bench, sees each gated macro's clock   check seen to fail on planted enable faults
+                widened enable clocks the macro as in 1.1.    pulse exactly in the cycles of its chip       (Izoard-NLF verification, section Release
+                The engine's control mutants stood at         enable, and the enable low with no block in   1.2)
+                exactly 70%.                                  flight. Stimulus and port values stay as
+                                                              they are.
+D4    minor     The input buffer's writes come through the    The early enable is decoded from the          engine sign-off ``slack``; flat timing
+                engine's port registers, so its enable        ``qw_*`` input pins, and the engine's port    across both levels; the engine views against
+                cannot be decoded a cycle early inside the    budgets and views are derived again.          flat timing
+                engine from registered state.
+D5    minor     ``nlf_clock_gate`` opens for the domain's     The SRAM gates take no reset term (their own  sign-off's gating checks (``slack``); the
+                reset, which would put logic between the      wrapper, ``nlf_sram_clock_gate``), since a    synthesized netlist, in which every SRAM
+                enable register and the gate.                 macro holds no state that a reset must        gate's enable net comes straight from a flop
+                                                              clear.
+D6    minor     "No change around it" needs the top's clock   Pins, pin order and outline stay those of     the pin tables of both levels against 1.1's;
+                insertion and the mean arrival at its port    1.1, and the top keeps its insertion and      the clock arrival table against 1.1's; CI
+                registers kept, since the west and east       port-register arrival. The 1.1-only checks
+                budgets count from them. The 1.1-only checks  leave ``main``.
+                (ECO stage, its configuration, the 1.0
+                engine digests) would fail on a new build.
+====  ========  ============================================  ============================================  ============================================

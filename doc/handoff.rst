@@ -41,15 +41,11 @@ top bump sites      ``nlf_top/nlf_top.bumps.txt``        ``flow/nlf_top/pdn.tcl`
 Release 1.1 views
 ~~~~~~~~~~~~~~~~~
 
-``make handoff`` also writes the views of release 1.1 into
+Release 1.1's views are built by ``make handoff`` at commit ``3c24ea3``, into
 ``build/handoff_1v1``, with the same names and the same checks. The top's GDS,
-DEF, netlist, SPEF and SDC come from the ECO database
-(``build/flow/nlf_top_eco``, run 14, ``flow/nlf_top_eco/eco.tcl`` then
-``flow/final.tcl``). The bump sites are 1.0's, since the ECO keeps the die and
-the grid. The engine's views are those of 1.0: in the hand-off of run 14 every
-engine file equals its copy in ``build/handoff`` byte for byte. The 1.1 top has
-the same pins, outline and bumps as 1.0 (Izoard-NLF integration notes, section
-Release 1.1).
+DEF, netlist, SPEF and SDC come from the ECO database of run 14, and the bump
+sites and the engine's views are 1.0's. From release 1.2 on, ``make handoff``
+writes one set of views, of the flow's two levels, into ``build/handoff``.
 
 The engine's timing views are written from its routed database with the
 extracted parasitics and the clock tree built, from the functional constraints

@@ -1,18 +1,38 @@
 Izoard-NLF releases
 ===================
 
-Release 1.1 is current. It is release 1.0 with the per-block filter-off added
-as an ECO on the routed 1.0 top (Izoard-NLF release 1.1 ECO). The engine is
-that of 1.0.
+Release 1.2 is in progress on ``main``. It gives each engine SRAM and each
+weight macro a clock that runs only in the cycles of its chip enable, for
+power, with the function, pins and outline of release 1.1. Release 1.1 is
+commit ``3c24ea3`` and release 1.0 is commit ``2c4f38c``.
+
+======= ============ ====================================================
+release commit       rebuilt by
+======= ============ ====================================================
+1.0     ``2c4f38c``  ``git checkout 2c4f38c``, then ``make signoff``
+1.1     ``3c24ea3``  ``git checkout 3c24ea3``, then ``make signoff``: the
+                     1.0 levels, then the ECO stage and its sign-off
+1.2     ``main``     ``make signoff``: both levels from ``rtl/``
+======= ============ ====================================================
+
+Release 1.2
+-----------
+
+Release 1.2 is a new build of both levels from ``rtl/`` by the flow, not an
+ECO. Release 1.1's change is folded into ``rtl/``, ``model/`` and ``tb/``, and
+what served 1.1 alone (the ECO stage and its make targets, the sign-off
+configuration ``nlf_top_eco``, the ECO checks, the 1.0 engine digests and the
+patches in ``eco/``) is no longer on ``main``. The 1.2 section of this note is
+filled in as its runs are made.
 
 Release 1.1
 -----------
 
-Release 1.1 is the state of ``main`` at the commit that carries this section.
-Its engine is the engine of release 1.0, and its top is the ECO of run 14 on
-the routed 1.0 top of run 11 (Izoard-NLF release 1.1 ECO). The change is the
-per-block filter-off: west bit 95 ``off`` and CONTROL ``off_enable``
-(Izoard-NLF interface, section Filter-off).
+Release 1.1 is commit ``3c24ea3``. Its engine is the engine of release 1.0, and
+its top is the ECO of run 14 on the routed 1.0 top of run 11 (Izoard-NLF
+release 1.1 ECO, in that commit's tree). The change is the per-block
+filter-off: west bit 95 ``off`` and CONTROL ``off_enable`` (Izoard-NLF
+interface, section Filter-off).
 
 Sign-off
 ~~~~~~~~
@@ -25,7 +45,7 @@ level            verdict                           run     record
 ===============  ================================  ======  ====================================
 
 The engine's sign-off of release 1.0 stands for 1.1. Its layout and views
-equal the digests of the 1.0 build (``runs/release_1v0_engine.sha256``), which
+equal the digests of the 1.0 build (``runs/release_1v0_engine.sha256`` at ``3c24ea3``), which
 ``make engine-unchanged`` compares, and the top's check of its levels passed in
 run 16 against that run.
 
@@ -65,7 +85,7 @@ none, and 313 nets are routed again.
 Hand-off views
 ~~~~~~~~~~~~~~
 
-``make handoff`` writes the 1.1 views into ``build/handoff_1v1``: the top's GDS
+``make handoff`` at ``3c24ea3`` writes the 1.1 views into ``build/handoff_1v1``: the top's GDS
 with the engines merged, DEF, netlist, SPEF, SDC for each mode and bump sites,
 from the ECO database, beside the 1.0 engine views (Izoard-NLF hand-off views,
 section Release 1.1 views).
@@ -101,7 +121,8 @@ so the release is named by that hash. Its two layouts, the routed engine of run
 ``e5550d1``. No later commit changes an input of a flow stage, and a clean clone
 rebuilt both levels to the same files (see Clean-clone check below). Commit
 ``2c4f38c`` builds it with ``make signoff``. Later commits build it too, since
-the 1.0 sources stay as they are and release 1.1 lives in ``eco/``.
+the 1.0 sources stay as they are and release 1.1 lives in ``eco/``, up to
+commit ``3c24ea3``.
 
 Sign-off
 ~~~~~~~~

@@ -318,19 +318,13 @@ Release 1.1
 
 Release 1.1 lets the sender switch the filter off for one block: bit 95 of the
 ``sob`` beat, which acts only while ``off_enable`` (bit 0 of CONTROL, address
-0x0004) is set. The 1.0 model, bench and RTL stay as they are. The 1.1 changes
-are patches in ``eco/`` (``model.patch``, ``rtl.patch``, ``tb.patch``), which
-``make eco-sources`` applies to a copy in ``build/eco/src``.
-``designs/nlf_top_eco.json`` runs the patched bench on the patched RTL: the
-eight 1.0 runs unchanged and three new ones.
+0x0004) is set. Release 1.1 was built as patches to the 1.0 model, bench and
+RTL. From release 1.2 on they are part of ``model/``, ``tb/`` and ``rtl/``, and
+the bench of ``nlf_top`` runs the eight 1.0 runs unchanged and three new ones.
 
-The cases come from the patched model::
-
-    make eco-sources
-    python3 build/eco/src/model/make_cases.py --cases tests/cases
-
-It writes the eight 1.0 cases again byte for byte, which shows that the model
-patch leaves 1.0 alone, and adds ``off_blocks`` and ``off_window``. A second
+The cases come from the model (``python3 model/make_cases.py``). It writes the
+eight 1.0 cases byte for byte as the 1.0 model did, which shows that the
+change leaves 1.0 alone, and adds ``off_blocks`` and ``off_window``. A second
 run gives the same files.
 
 Model
@@ -449,9 +443,9 @@ All blocks of both cases whose off can show would otherwise take candidates 3
 to 8, so a wrong off changes every beat. In the RTL the c2 block of
 ``off_window`` comes out with the new value (off clear).
 
-``make check-reset-x-eco`` runs the four-state simulator on
-``build/eco/src``: ``reset_min`` and ``core_reset`` with ``+bit95=x``, then
-``off_blocks`` and ``off_window`` as they are. All four pass with no unknown
+``make check-reset-x`` runs the four-state simulator on ``reset_min`` and
+``core_reset`` with ``+bit95=x``, then ``off_blocks`` and ``off_window`` as
+they are. All four pass with no unknown
 control output after reset.
 
 The ``workload`` run on the 1.1 RTL gives ``block_cycles`` 48,445 and
@@ -467,7 +461,7 @@ the core reset cuts a single block.
 Seen to fail
 ~~~~~~~~~~~~
 
-Each new check was run once on a bad input, a scratch copy of the patched RTL
+Each new check was run once on a bad input, a scratch copy of the 1.1 RTL
 or of a case:
 
 ==================================================  ================================================
@@ -507,7 +501,7 @@ Not covered in 1.1
 Mutants of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~
 
-On ``nlf_top_eco`` the draw of sign-off catches 29 of 30 mutants over all
+On the 1.1 top (``nlf_top_eco``, run 16) the draw of sign-off catches 29 of 30 mutants over all
 modules and 18 of 20 in control logic with the second bench, and 28 and 18 with
 the port bench alone. Coverage is 99.3% of lines and 98.0% of branches. Two of
 the draw's mutants sit in the new logic: the reset value of ``compute_off``

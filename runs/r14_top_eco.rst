@@ -2,7 +2,7 @@ Run 14: the release 1.1 ECO on the routed top
 =============================================
 
 Run 14 applies release 1.1 to the routed top of run 11 with ``make eco-top``
-(``doc/eco.rst``). The functional patch holds 12 registers and 75 gates, and
+(``doc/eco.rst`` at commit ``3c24ea3``). The functional patch holds 12 registers and 75 gates, and
 changes the next state of ``result_candidate[0..3]`` and ``ring_out_data[0]``.
 Four builds of the stage came before the one that stands. Each failed a check
 that the next build fixed.

@@ -24,7 +24,7 @@ corners when both are taken from the 1.1 run. Against the 1.0 run's own
 figures, ``u_weight_seq.queue_off[0]`` lies 0.1 ps above the 1.0 maximum at FF
 (250.2 against 250.1 ps), because the extraction of the ECO database reads
 most top sinks about 0.8 ps later at FF. The check therefore compares within
-one run (``doc/clock_arrival_1v1.rst``).
+one run (``doc/clock_arrival_1v1.rst`` at commit ``3c24ea3``).
 
 An earlier build of the ECO database failed the routed gate: 405,942 supply
 pins were on no net, those of the 202,885 fill cells and of 86 new cells.
