@@ -274,6 +274,7 @@ clean-flow:
 	rm -rf $(ENGINE) $(TOP)
 include tools/checks.mk
 include flow/analysis.mk
+include flow/power.mk
 
 # LEF LISTS FOR SCRIPTS THAT READ A LEVEL'S DEF
 print-engine-lefs:
