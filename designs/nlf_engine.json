@@ -3,6 +3,7 @@
   "files": [
     "rtl/nlf_pkg.sv",
     "rtl/nlf_clock_gate.sv",
+    "rtl/nlf_sram_clock_gate.sv",
     "rtl/nlf_sram_256x64.sv",
     "rtl/nlf_input_buffer.sv",
     "rtl/nlf_line_buffer.sv",

@@ -5,6 +5,7 @@
     "rtl/nlf_sync.sv",
     "rtl/nlf_reset_sync.sv",
     "rtl/nlf_clock_gate.sv",
+    "rtl/nlf_sram_clock_gate.sv",
     "rtl/nlf_sram_256x64.sv",
     "rtl/nlf_sram_64x256.sv",
     "rtl/nlf_sram_2048x39.sv",

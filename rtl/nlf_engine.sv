@@ -42,6 +42,7 @@ module nlf_engine
   token_t                  wt_in_token;
   logic [WEIGHT_BITS-1:0]  wt_in_data;
   logic                    qw_in_valid;
+  logic                    qw_in_valid_next;
   logic                    qw_in_buffer;
   logic [QW_ADDR_BITS-1:0] qw_in_addr;
   logic [63:0]             qw_in_data;
@@ -54,21 +55,25 @@ module nlf_engine
   logic                    fo_req_in_res_buffer;
   logic [7:0]              fo_req_in_beat;
 
+  // The SRAM chip enables are decoded a cycle ahead from the D side of the
+  // valid registers, so each valid that feeds one has a *_next signal that is
+  // its register's D, reset included.
+  assign qw_in_valid_next = rst_n && qw_valid;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wt_in_valid <= 1'b0;
-      qw_in_valid <= 1'b0;
       dec_in_valid <= 1'b0;
       fo_req_in_valid <= 1'b0;
     end else begin
       wt_in_valid <= wt_valid;
-      qw_in_valid <= qw_valid;
       dec_in_valid <= dec_valid;
       fo_req_in_valid <= fo_req_valid;
     end
   end
 
   always_ff @(posedge clk) begin
+    qw_in_valid <= qw_in_valid_next;
     wt_in_token <= wt_token;
     wt_in_data <= wt_data;
     qw_in_buffer <= qw_buffer;
@@ -226,7 +231,7 @@ module nlf_engine
   logic [1:0] tap_dx;
   logic [2:0] slot_sum;
   logic [1:0] read_slot;
-  logic [3:0] lb_rd_valid;
+  logic [3:0] lb_rd_valid_next;
   logic [7:0] lb_rd_addr;
 
   always_comb begin
@@ -241,13 +246,9 @@ module nlf_engine
     read_slot = slot_sum >= 3'd3 ? 2'(slot_sum - 3'd3) : slot_sum[1:0];
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      lb_rd_valid <= '0;
-    end else begin
-      for (int k = 0; k < 4; k++)
-        lb_rd_valid[k] <= mac_token && wt_in_token.layer == 2'(k);
-    end
+  always_comb begin
+    for (int k = 0; k < 4; k++)
+      lb_rd_valid_next[k] = rst_n && mac_token && wt_in_token.layer == 2'(k);
   end
 
   always_ff @(posedge clk) begin
@@ -441,55 +442,72 @@ module nlf_engine
   logic [1:0] ibuf_cmp_kind;
   logic [2:0] ibuf_cmp_sample;
   logic [7:0] ibuf_cmp_target;
+  logic       ibuf_cmp_valid_next;
+  logic       ibuf_cmp_buffer_next;
+  logic [8:0] ibuf_cmp_addr_next;
+  logic [1:0] ibuf_cmp_kind_next;
+  logic [2:0] ibuf_cmp_sample_next;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      ibuf_cmp_valid <= 1'b0;
-    else
-      ibuf_cmp_valid <= sum_done || source_pending || fill_token;
-  end
+  assign ibuf_cmp_valid_next = rst_n && (sum_done || source_pending || fill_token);
 
-  always_ff @(posedge clk) begin
-    ibuf_cmp_target <= {wt_in_token.slot, wt_in_token.column};
+  always_comb begin
     if (sum_done) begin
-      ibuf_cmp_buffer <= sum_meta.in_buffer;
-      ibuf_cmp_addr <= {6'(sum_meta.row + 6'd4), 3'(pixel_quotient + 6'd1)};
-      ibuf_cmp_kind <= READ_RECON;
-      ibuf_cmp_sample <= pixel_sample;
+      ibuf_cmp_buffer_next = sum_meta.in_buffer;
+      ibuf_cmp_addr_next = {6'(sum_meta.row + 6'd4), 3'(pixel_quotient + 6'd1)};
+      ibuf_cmp_kind_next = READ_RECON;
+      ibuf_cmp_sample_next = pixel_sample;
     end else if (source_pending) begin
-      ibuf_cmp_buffer <= source_buffer;
-      ibuf_cmp_addr <= source_addr;
-      ibuf_cmp_kind <= READ_SOURCE;
-      ibuf_cmp_sample <= source_sample;
+      ibuf_cmp_buffer_next = source_buffer;
+      ibuf_cmp_addr_next = source_addr;
+      ibuf_cmp_kind_next = READ_SOURCE;
+      ibuf_cmp_sample_next = source_sample;
     end else begin
-      ibuf_cmp_buffer <= wt_in_token.in_buffer;
-      ibuf_cmp_addr <= {wt_in_token.row, fill_word};
-      ibuf_cmp_kind <= READ_FILL;
-      ibuf_cmp_sample <= fill_sample;
+      ibuf_cmp_buffer_next = wt_in_token.in_buffer;
+      ibuf_cmp_addr_next = {wt_in_token.row, fill_word};
+      ibuf_cmp_kind_next = READ_FILL;
+      ibuf_cmp_sample_next = fill_sample;
     end
   end
 
+  always_ff @(posedge clk) begin
+    ibuf_cmp_valid <= ibuf_cmp_valid_next;
+    ibuf_cmp_target <= {wt_in_token.slot, wt_in_token.column};
+    ibuf_cmp_buffer <= ibuf_cmp_buffer_next;
+    ibuf_cmp_addr <= ibuf_cmp_addr_next;
+    ibuf_cmp_kind <= ibuf_cmp_kind_next;
+    ibuf_cmp_sample <= ibuf_cmp_sample_next;
+  end
+
   // INPUT BUFFER
-  logic       ibuf_out_valid;
-  logic       ibuf_out_buffer;
-  logic [8:0] ibuf_out_addr;
+  // Writes come through the qw port registers, so their early enables are
+  // decoded from the pins.
+  logic        ibuf_out_buffer;
+  logic [8:0]  ibuf_out_addr;
   logic [63:0] ibuf_cmp_rdata;
   logic [63:0] ibuf_out_rdata;
+  logic        fo_read_valid_next;
+  logic [1:0]  ibuf_out_macro_next;
 
   nlf_input_buffer u_input_buffer (
-    .clk            (clk),
-    .wr_valid       (qw_in_valid),
-    .wr_buffer      (qw_in_buffer),
-    .wr_addr        (qw_in_addr),
-    .wr_data        (qw_in_data),
-    .compute_valid  (ibuf_cmp_valid),
-    .compute_buffer (ibuf_cmp_buffer),
-    .compute_addr   (ibuf_cmp_addr),
-    .compute_rdata  (ibuf_cmp_rdata),
-    .output_valid   (ibuf_out_valid),
-    .output_buffer  (ibuf_out_buffer),
-    .output_addr    (ibuf_out_addr),
-    .output_rdata   (ibuf_out_rdata)
+    .clk                (clk),
+    .scan_en            (scan_en),
+    .wr_valid           (qw_in_valid),
+    .wr_buffer          (qw_in_buffer),
+    .wr_addr            (qw_in_addr),
+    .wr_data            (qw_in_data),
+    .compute_valid      (ibuf_cmp_valid),
+    .compute_buffer     (ibuf_cmp_buffer),
+    .compute_addr       (ibuf_cmp_addr),
+    .compute_rdata      (ibuf_cmp_rdata),
+    .output_buffer      (ibuf_out_buffer),
+    .output_addr        (ibuf_out_addr),
+    .output_rdata       (ibuf_out_rdata),
+    .wr_valid_next      (qw_in_valid_next),
+    .wr_macro_next      ({qw_buffer, qw_addr[8]}),
+    .compute_valid_next (ibuf_cmp_valid_next),
+    .compute_macro_next ({ibuf_cmp_buffer_next, ibuf_cmp_addr_next[8]}),
+    .output_valid_next  (fo_read_valid_next),
+    .output_macro_next  (ibuf_out_macro_next)
   );
 
   // COMPUTE READ RETURN
@@ -501,6 +519,7 @@ module nlf_engine
   logic [9:0] sse_recon;
   logic [9:0] sse_source;
   logic        fill_wr_valid;
+  logic        fill_wr_valid_next;
   logic [7:0]  fill_wr_addr;
   logic [15:0] fill_wr_lanes;     // lanes 2 to 7 are 0
 
@@ -528,11 +547,10 @@ module nlf_engine
     endcase
   end
 
+  assign fill_wr_valid_next = rst_n && ret_valid && ret_kind == READ_FILL;
+
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      fill_wr_valid <= 1'b0;
-    else
-      fill_wr_valid <= ret_valid && ret_kind == READ_FILL;
+    fill_wr_valid <= fill_wr_valid_next;
   end
 
   // layer 1 input: lane 0 (R >> 2) - 128, lane 1 the QP plane
@@ -546,17 +564,18 @@ module nlf_engine
   end
 
   // LINE BUFFERS
-  logic [3:1] layer_wr_valid;
-  logic [7:0] layer_wr_addr;
+  logic [3:1]  layer_wr_valid;
+  logic [3:1]  layer_wr_valid_next;
+  logic [7:0]  layer_wr_addr;
   logic [63:0] layer_wr_data;
 
+  always_comb begin
+    for (int k = 1; k < 4; k++)
+      layer_wr_valid_next[k] = rst_n && word_valid && word_meta.layer == 2'(k - 1);
+  end
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      layer_wr_valid <= '0;
-    end else begin
-      for (int k = 1; k < 4; k++)
-        layer_wr_valid[k] <= word_valid && word_meta.layer == 2'(k - 1);
-    end
+    layer_wr_valid <= layer_wr_valid_next;
   end
 
   always_ff @(posedge clk) begin
@@ -565,43 +584,51 @@ module nlf_engine
   end
 
   nlf_line_buffer u_line_buffer1 (
-    .clk      (clk),
-    .rd_valid (lb_rd_valid[0]),
-    .rd_addr  (lb_rd_addr),
-    .wr_valid (fill_wr_valid),
-    .wr_addr  (fill_wr_addr),
-    .wr_data  ({48'd0, fill_wr_lanes}),
-    .rdata    (lb_rdata[0])
+    .clk           (clk),
+    .scan_en       (scan_en),
+    .rd_addr       (lb_rd_addr),
+    .wr_valid      (fill_wr_valid),
+    .wr_addr       (fill_wr_addr),
+    .wr_data       ({48'd0, fill_wr_lanes}),
+    .rdata         (lb_rdata[0]),
+    .rd_valid_next (lb_rd_valid_next[0]),
+    .wr_valid_next (fill_wr_valid_next)
   );
 
   nlf_line_buffer u_line_buffer2 (
-    .clk      (clk),
-    .rd_valid (lb_rd_valid[1]),
-    .rd_addr  (lb_rd_addr),
-    .wr_valid (layer_wr_valid[1]),
-    .wr_addr  (layer_wr_addr),
-    .wr_data  (layer_wr_data),
-    .rdata    (lb_rdata[1])
+    .clk           (clk),
+    .scan_en       (scan_en),
+    .rd_addr       (lb_rd_addr),
+    .wr_valid      (layer_wr_valid[1]),
+    .wr_addr       (layer_wr_addr),
+    .wr_data       (layer_wr_data),
+    .rdata         (lb_rdata[1]),
+    .rd_valid_next (lb_rd_valid_next[1]),
+    .wr_valid_next (layer_wr_valid_next[1])
   );
 
   nlf_line_buffer u_line_buffer3 (
-    .clk      (clk),
-    .rd_valid (lb_rd_valid[2]),
-    .rd_addr  (lb_rd_addr),
-    .wr_valid (layer_wr_valid[2]),
-    .wr_addr  (layer_wr_addr),
-    .wr_data  (layer_wr_data),
-    .rdata    (lb_rdata[2])
+    .clk           (clk),
+    .scan_en       (scan_en),
+    .rd_addr       (lb_rd_addr),
+    .wr_valid      (layer_wr_valid[2]),
+    .wr_addr       (layer_wr_addr),
+    .wr_data       (layer_wr_data),
+    .rdata         (lb_rdata[2]),
+    .rd_valid_next (lb_rd_valid_next[2]),
+    .wr_valid_next (layer_wr_valid_next[2])
   );
 
   nlf_line_buffer u_line_buffer4 (
-    .clk      (clk),
-    .rd_valid (lb_rd_valid[3]),
-    .rd_addr  (lb_rd_addr),
-    .wr_valid (layer_wr_valid[3]),
-    .wr_addr  (layer_wr_addr),
-    .wr_data  (layer_wr_data),
-    .rdata    (lb_rdata[3])
+    .clk           (clk),
+    .scan_en       (scan_en),
+    .rd_addr       (lb_rd_addr),
+    .wr_valid      (layer_wr_valid[3]),
+    .wr_addr       (layer_wr_addr),
+    .wr_data       (layer_wr_data),
+    .rdata         (lb_rdata[3]),
+    .rd_valid_next (lb_rd_valid_next[3]),
+    .wr_valid_next (layer_wr_valid_next[3])
   );
 
   // SSE
@@ -626,19 +653,19 @@ module nlf_engine
 
   // RESIDUALS
   logic        res_wr_valid;
+  logic        res_wr_valid_next;
   logic        res_wr_buffer;
   logic [7:0]  res_wr_addr;
   logic [63:0] res_wr_data;
-  logic        res_rd_valid;
   logic        res_rd_buffer;
+  logic        res_rd_buffer_next;
   logic [7:0]  res_rd_addr;
   logic [63:0] res_rdata;
 
+  assign res_wr_valid_next = rst_n && res_valid && res_meta.column[1:0] == 2'd3;
+
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      res_wr_valid <= 1'b0;
-    else
-      res_wr_valid <= res_valid && res_meta.column[1:0] == 2'd3;
+    res_wr_valid <= res_wr_valid_next;
   end
 
   always_ff @(posedge clk) begin
@@ -653,15 +680,19 @@ module nlf_engine
   end
 
   nlf_residual_buffer u_residual_buffer (
-    .clk       (clk),
-    .wr_valid  (res_wr_valid),
-    .wr_buffer (res_wr_buffer),
-    .wr_addr   (res_wr_addr),
-    .wr_data   (res_wr_data),
-    .rd_valid  (res_rd_valid),
-    .rd_buffer (res_rd_buffer),
-    .rd_addr   (res_rd_addr),
-    .rdata     (res_rdata)
+    .clk            (clk),
+    .scan_en        (scan_en),
+    .wr_valid       (res_wr_valid),
+    .wr_buffer      (res_wr_buffer),
+    .wr_addr        (res_wr_addr),
+    .wr_data        (res_wr_data),
+    .rd_buffer      (res_rd_buffer),
+    .rd_addr        (res_rd_addr),
+    .rdata          (res_rdata),
+    .wr_valid_next  (res_wr_valid_next),
+    .wr_buffer_next (res_meta.res_buffer),
+    .rd_valid_next  (fo_read_valid_next),
+    .rd_buffer_next (res_rd_buffer_next)
   );
 
   // Fields that some stages carry without reading.
@@ -696,24 +727,25 @@ module nlf_engine
 
   // FILTERED OUTPUT
   nlf_filtered_out u_filtered_out (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .req_valid      (fo_req_in_valid),
-    .req_in_buffer  (fo_req_in_in_buffer),
-    .req_res_buffer (fo_req_in_res_buffer),
-    .req_beat       (fo_req_in_beat),
-    .candidates     ({candidate_kept[1], candidate_kept[0]}),
-    .scales         (scales),
-    .ibuf_valid     (ibuf_out_valid),
-    .ibuf_buffer    (ibuf_out_buffer),
-    .ibuf_addr      (ibuf_out_addr),
-    .ibuf_rdata     (ibuf_out_rdata),
-    .res_rd_valid   (res_rd_valid),
-    .res_rd_buffer  (res_rd_buffer),
-    .res_rd_addr    (res_rd_addr),
-    .res_rdata      (res_rdata),
-    .fo_valid       (fo_valid),
-    .fo_data        (fo_data)
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .req_valid          (fo_req_in_valid),
+    .req_in_buffer      (fo_req_in_in_buffer),
+    .req_res_buffer     (fo_req_in_res_buffer),
+    .req_beat           (fo_req_in_beat),
+    .candidates         ({candidate_kept[1], candidate_kept[0]}),
+    .scales             (scales),
+    .ibuf_buffer        (ibuf_out_buffer),
+    .ibuf_addr          (ibuf_out_addr),
+    .ibuf_rdata         (ibuf_out_rdata),
+    .res_rd_buffer      (res_rd_buffer),
+    .res_rd_addr        (res_rd_addr),
+    .res_rdata          (res_rdata),
+    .fo_valid           (fo_valid),
+    .fo_data            (fo_data),
+    .read_valid_next    (fo_read_valid_next),
+    .ibuf_macro_next    (ibuf_out_macro_next),
+    .res_rd_buffer_next (res_rd_buffer_next)
   );
 
 endmodule

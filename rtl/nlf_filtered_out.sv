@@ -8,16 +8,19 @@ module nlf_filtered_out (
   input  logic [7:0]   req_beat,
   input  logic [7:0]   candidates,       // per residual buffer, 4 bits each
   input  logic [127:0] scales,           // per residual buffer, scale[h][j] in 8 (4 h + j)
-  output logic         ibuf_valid,
   output logic         ibuf_buffer,
   output logic [8:0]   ibuf_addr,
   input  logic [63:0]  ibuf_rdata,
-  output logic         res_rd_valid,
   output logic         res_rd_buffer,
   output logic [7:0]   res_rd_addr,
   input  logic [63:0]  res_rdata,
   output logic         fo_valid,
-  output logic [39:0]  fo_data
+  output logic [39:0]  fo_data,
+
+  // READS OF THE NEXT CYCLE
+  output logic         read_valid_next,  // both memories
+  output logic [1:0]   ibuf_macro_next,  // {ibuf_buffer, ibuf_addr[8]}
+  output logic         res_rd_buffer_next
 );
 
   // Each request reads one new recon word and keeps the one before, which holds on
@@ -37,25 +40,26 @@ module nlf_filtered_out (
   endfunction
 
   // READ
+  logic       ibuf_valid;
   logic [5:0] halo_row;
+  logic [8:0] ibuf_addr_next;
   logic [2:0] a_group;
   logic       a_res_buffer;
 
   assign halo_row = {1'b0, req_beat[7:3]} + 6'd4;
+  assign ibuf_addr_next = {halo_row, group_word(req_beat[2:0])};
+
+  assign read_valid_next = rst_n && req_valid;
+  assign ibuf_macro_next = {req_in_buffer, ibuf_addr_next[8]};
+  assign res_rd_buffer_next = req_res_buffer;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      ibuf_valid <= 1'b0;
-      res_rd_valid <= 1'b0;
-    end else begin
-      ibuf_valid <= req_valid;
-      res_rd_valid <= req_valid;
-    end
+    ibuf_valid <= read_valid_next;
   end
 
   always_ff @(posedge clk) begin
     ibuf_buffer <= req_in_buffer;
-    ibuf_addr <= {halo_row, group_word(req_beat[2:0])};
+    ibuf_addr <= ibuf_addr_next;
     res_rd_buffer <= req_res_buffer;
     res_rd_addr <= req_beat;
     a_group <= req_beat[2:0];

@@ -22,6 +22,8 @@ module nlf_param_store
   output logic          wmem_pair,
   output logic [5:0]    wmem_addr,
   output logic [511:0]  wmem_data,
+  output logic          wmem_write_next,  // wmem_write of the next cycle
+  output logic          wmem_pair_next,   // wmem_pair of the next write
 
   // LOOKUP
   input  logic          lut_copy,
@@ -108,21 +110,27 @@ module nlf_param_store
   // WEIGHT WORD CAPTURE
   // The hold register is stable while the request is high, so it is taken
   // without synchronizers in the cycle after the request is seen.
+  assign wmem_pair_next = ~cur_pair;
+
   always_ff @(posedge capture_clk) begin
     if (xfer_fire) begin
-      wmem_pair <= ~cur_pair;
+      wmem_pair <= wmem_pair_next;
       wmem_addr <= xfer_addr;
       wmem_data <= xfer_data;
     end
   end
 
   // WEIGHT HANDSHAKE
+  assign wmem_write_next = rst_n && xfer_fire;
+
+  always_ff @(posedge clk) begin
+    wmem_write <= wmem_write_next;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      wmem_write <= 1'b0;
       xfer_ack <= 1'b0;
     end else begin
-      wmem_write <= xfer_fire;
       if (xfer_fire) begin
         xfer_ack <= 1'b1;
       end else if (!xfer_req_sync) begin

@@ -97,6 +97,8 @@ module nlf_top
   logic           wmem_pair;
   logic [5:0]     wmem_addr;
   logic [511:0]   wmem_data;
+  logic           wmem_write_next;
+  logic           wmem_pair_next;
   logic           lut_copy;
   logic [5:0]     lut_qp;
   logic [15:0]    lut_lambda;
@@ -187,40 +189,43 @@ module nlf_top
 
   // PARAMETER STORE
   nlf_param_store u_param_store (
-    .clk          (clk),
-    .rst_n        (store_rst_n),
-    .scan_en      (scan_en),
-    .start_valid  (start_valid),
-    .start_tag    (start_tag),
-    .done_valid   (done_valid),
-    .done_tag     (done_tag),
-    .cur_pair     (cur_pair),
-    .cur_lcopy    (cur_lcopy),
-    .params_valid (params_valid),
-    .wmem_write   (wmem_write),
-    .wmem_pair    (wmem_pair),
-    .wmem_addr    (wmem_addr),
-    .wmem_data    (wmem_data),
-    .lut_copy     (lut_copy),
-    .lut_qp       (lut_qp),
-    .lut_lambda   (lut_lambda),
-    .lut_rates    (lut_rates),
-    .xfer_req     (xfer_req),
-    .xfer_addr    (xfer_addr),
-    .xfer_data    (xfer_data),
-    .commit_req   (commit_req),
-    .commit_swap  (commit_swap),
-    .table_lambda (table_lambda),
-    .table_rates  (table_rates),
-    .xfer_ack     (xfer_ack),
-    .commit_ack   (commit_ack),
-    .core_status  (core_status)
+    .clk             (clk),
+    .rst_n           (store_rst_n),
+    .scan_en         (scan_en),
+    .start_valid     (start_valid),
+    .start_tag       (start_tag),
+    .done_valid      (done_valid),
+    .done_tag        (done_tag),
+    .cur_pair        (cur_pair),
+    .cur_lcopy       (cur_lcopy),
+    .params_valid    (params_valid),
+    .wmem_write      (wmem_write),
+    .wmem_pair       (wmem_pair),
+    .wmem_addr       (wmem_addr),
+    .wmem_data       (wmem_data),
+    .wmem_write_next (wmem_write_next),
+    .wmem_pair_next  (wmem_pair_next),
+    .lut_copy        (lut_copy),
+    .lut_qp          (lut_qp),
+    .lut_lambda      (lut_lambda),
+    .lut_rates       (lut_rates),
+    .xfer_req        (xfer_req),
+    .xfer_addr       (xfer_addr),
+    .xfer_data       (xfer_data),
+    .commit_req      (commit_req),
+    .commit_swap     (commit_swap),
+    .table_lambda    (table_lambda),
+    .table_rates     (table_rates),
+    .xfer_ack        (xfer_ack),
+    .commit_ack      (commit_ack),
+    .core_status     (core_status)
   );
 
   // WEIGHT SEQUENCER
   nlf_weight_seq u_weight_seq (
     .clk                (clk),
     .rst_n              (seq_rst_n),
+    .scan_en            (scan_en),
     .ready_valid        (ready_valid),
     .ready_tag          (ready_tag),
     .ready_off          (ready_off),
@@ -228,6 +233,8 @@ module nlf_top
     .wmem_pair          (wmem_pair),
     .wmem_addr          (wmem_addr),
     .wmem_data          (wmem_data),
+    .wmem_write_next    (wmem_write_next),
+    .wmem_pair_next     (wmem_pair_next),
     .done_valid         (done_valid),
     .done_tag           (done_tag),
     .done_res_buffer    (done_res_buffer),

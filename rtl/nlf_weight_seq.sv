@@ -4,6 +4,7 @@ module nlf_weight_seq
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
   input  logic                   ready_valid,
   input  block_tag_t             ready_tag,
   input  logic                   ready_off,
@@ -11,6 +12,8 @@ module nlf_weight_seq
   input  logic                   wmem_pair,
   input  logic [5:0]             wmem_addr,
   input  logic [511:0]           wmem_data,
+  input  logic                   wmem_write_next,
+  input  logic                   wmem_pair_next,     // with wmem_write_next
   input  logic                   done_valid,
   input  block_tag_t             done_tag,
   input  logic                   done_res_buffer,
@@ -359,7 +362,7 @@ module nlf_weight_seq
   end
 
   // WEIGHT MEMORY READ
-  logic       read_valid_q;
+  logic       read_valid_next;
   logic [5:0] read_addr_q;
   logic       read_half_q;
   logic       read_half_q2;
@@ -368,15 +371,15 @@ module nlf_weight_seq
   logic       scales_read_q;
   logic       scales_read_q2;
 
+  assign read_valid_next = rst_n && read_valid;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_valid_q <= 1'b0;
       qp_beat_q <= 1'b0;
       qp_beat_q2 <= 1'b0;
       scales_read_q <= 1'b0;
       scales_read_q2 <= 1'b0;
     end else begin
-      read_valid_q <= read_valid;
       qp_beat_q <= qp_beat;
       qp_beat_q2 <= qp_beat_q;
       scales_read_q <= read_valid && read_addr == 6'(WORD_SCALES) && !read_half;
@@ -397,20 +400,26 @@ module nlf_weight_seq
     localparam logic PAIR = 1'(m / 2);
     localparam logic HALF = 1'(m % 2);
     logic write_here;
-    logic read_here;
+    logic write_next;
+    logic read_next;
 
     // Ring writes go only to the pair that no block in flight reads. A write wins
     // if they ever meet.
     assign write_here = wmem_write && wmem_pair == PAIR;
-    assign read_here = read_valid_q && block_tag.pair == PAIR && (PARTS == 1 || read_half_q == HALF);
+
+    // Chip enable one cycle ahead. block_tag changes only in IDLE, where no read
+    // is issued, so it already holds the pair of the next read.
+    assign write_next = wmem_write_next && wmem_pair_next == PAIR;
+    assign read_next = read_valid_next && block_tag.pair == PAIR && (PARTS == 1 || read_half == HALF);
 
     nlf_sram_64x256 u_sram (
-      .clk    (clk),
-      .enable (write_here | read_here),
-      .write  (write_here),
-      .addr   (write_here ? wmem_addr : read_addr_q),
-      .wdata  (wmem_data[256*m % 512 +: 256]),
-      .rdata  (macro_rdata[m])
+      .clk         (clk),
+      .test_enable (scan_en),
+      .enable_next (write_next | read_next),
+      .write       (write_here),
+      .addr        (write_here ? wmem_addr : read_addr_q),
+      .wdata       (wmem_data[256*m % 512 +: 256]),
+      .rdata       (macro_rdata[m])
     );
   end
 
