@@ -405,7 +405,8 @@ and 10% on the SRAMs, whose views are typical only. Timing is signed off at SS
   (limit 120).
 - SRAM clock pins are sinks of the balanced register tree, each on a leaf of its
   own, and the post-route ECO sizes each SRAM's last buffer to the flops' mean
-  arrival on extracted wires.
+  arrival on extracted wires. From release 1.2 the engine SRAMs and the weight
+  macros sit behind clock gates of their own (section SRAM clock gating).
 - Each of the four station copies drives one engine, and its clock branch is
   tuned to that engine's input registers.
 - The engines take their synchronous reset from a registered pipeline of equal
@@ -462,6 +463,36 @@ engine SRAM and of each line-store macro. The distributor's gate opens on a
 block's first beat and closes about 80 cycles after its last, and an engine's
 gates close about 130 cycles after its last token. The weight sets and the
 parameter store are left out, because ring writes reach them at any time.
+
+SRAM clock gating (release 1.2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each engine SRAM and each weight macro is clocked only in the cycles in which
+its chip enable is high. An SRAM's clock pin takes 1.345 pJ on every edge,
+enabled or not, and on the workload the enables are high in under 16% of
+cycles in the engines (Izoard-NLF power). The line-store macros already sit
+behind the distributor's gate, and the left-halo store draws little, so both
+keep their clocks.
+
+- The wrapper (``nlf_sram_256x64``, ``nlf_sram_64x256``) holds the chip-enable
+  flop and a clock gate of its own (``nlf_sram_clock_gate``). The flop drives
+  the macro's ``ce_in`` and the gate's enable with no logic between, so the
+  enable path has the whole period less the gate's setup and its lead over the
+  macro's pin.
+- The enable is decoded one cycle ahead, from the next state of the valids that
+  decoded it in 1.1. The input buffer's writes come through the engine's port
+  registers, so their early enable is decoded from the ``qw_*`` pins. Address,
+  write enable and write data keep their cycle, and every macro sees the same
+  accesses as in 1.1.
+- The gate has no reset term, because a macro holds no state that a reset must
+  clear. Its test enable is ``scan_en``, so in ``shift`` every macro is clocked
+  as in 1.1.
+- A macro keeps its read data while its clock is stopped, as it does with its
+  chip enable low, so nothing downstream changes.
+- The macro's clock pin, not the gate, is the balanced sink of the tree. Each
+  gate stands beside its macro and hangs from a tree node one gate-plus-buffer
+  delay ahead of the flops' mean arrival, and the gate drives the pin through a
+  clock buffer sized for the pin's 25 fF.
 
 Floorplan
 ---------
