@@ -15,11 +15,13 @@ name = "shift"
 sdc = ["constraints/nlf_top.shift.sdc"]
 
 # POWER-ONLY ENABLES
-# A second bench binds the quiet-core checks to the clock gates and SRAMs. It
-# runs on the RTL only, for coverage and mutants.
+# A second bench binds the quiet-core checks to the clock gates and SRAMs, and
+# the check that each gated SRAM is clocked exactly in the cycles of its chip
+# enable. The design bench may not reach inside the design, so these run here,
+# on the RTL only, for coverage and mutants.
 [[extra_bench]]
 top = "nlf_tb"
-files = ["tb/nlf_tb.sv", "tb/nlf_power_checks.sv"]
+files = ["tb/nlf_tb.sv", "tb/nlf_power_checks.sv", "tb/nlf_sram_gate_checks.sv"]
 plusargs = ["+test=reset_min", "+test=workload"]
 timescale = "1ns/1ps"
 

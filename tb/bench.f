@@ -37,3 +37,4 @@ tb/models/fakeram7_64x256.sv
 tb/models/fakeram7_2048x39.sv
 tb/models/fakeregfile_128x64.sv
 tb/nlf_tb.sv
+tb/nlf_sram_gate_checks.sv
