@@ -33,6 +33,7 @@ step cases python3 model/make_cases.py
 step cases_committed git diff --exit-code --stat tests/cases
 step columns4 tools/bench_columns4.sh
 step qp_plane python3 scripts/qp_plane_proof.py
+step queue_off python3 scripts/queue_off_proof.py
 
 # FUNCTION AT BOTH LEVELS, BESIDE THE FLOW
 step top_function signoff run signoff/nlf_top.toml --only lock,design,bench,mutants,coverage --out build/ci/top_function &
