@@ -10,6 +10,7 @@ source $::env(KIT)/setRC.tcl
 set_dont_use $::env(DONT_USE)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+source flow/report.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set rules $::env(KIT)/rcx_patterns.rules
 
@@ -31,35 +32,12 @@ foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMast
 global_route -start_incremental
 
 # CLOCK SINKS
-set clock [lindex [all_clocks] 0]
-set flop_pins {}
+set flop_pins [flop_clock_pins]
 set sram_pins {}
-foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
-  set cell [get_cells -of_objects $pin]
-  if {1 in [lmap out [get_pins -of_objects $cell -filter "direction == output"] { sta::is_clock $out }]} continue
-  set master [get_property $cell ref_name]
-  if {$master in $sram_masters} {
-    lappend sram_pins $pin
-  } elseif {![[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
-    lappend flop_pins $pin
-  }
+foreach pin [all_registers -rise_clock [lindex [all_clocks] 0] -edge_triggered -clock_pins] {
+  if {[get_property [get_cells -of_objects $pin] ref_name] in $sram_masters} { lappend sram_pins $pin }
 }
-
-proc late_arrival {pin scene} {
-  set head "([get_name $::clock] ^) r "
-  with_output_to_variable text { report_arrival -scene $scene -digits 2 $pin }
-  set at [string first $head $text]
-  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
-    error "eco: no clock arrival at [get_full_name $pin]"
-  }
-  return $late
-}
-
-proc flop_mean {scene} {
-  set sum 0.0
-  foreach pin $::flop_pins { set sum [expr {$sum + [late_arrival $pin $scene]}] }
-  expr {$sum / [llength $::flop_pins]}
-}
+set gates [gated_srams $block]
 
 proc launch_slack {pin} {
   set slack 1e6
@@ -70,17 +48,20 @@ proc launch_slack {pin} {
 }
 
 set clock_table [open $out_dir/5_3_eco_clock.txt w]
-set target_slow [flop_mean func_slow]
-set target_fast [flop_mean func_fast]
+set target_slow [flop_mean $flop_pins func_slow]
+set target_fast [flop_mean $flop_pins func_fast]
 puts $clock_table [format "flop mean late arrival: %.1f ps SS, %.1f ps FF" $target_slow $target_fast]
 
-# SRAM CLOCK BUFFERS
+# SRAM CLOCK DRIVERS
 # Each SRAM whose extracted arrival misses the flops' mean by more than the
-# tolerance gets its own clock buffer resized, in cell size and threshold
-# voltage. An SRAM that is still early behind the best size, or that shares
-# its leaf with flops, gets a new buffer at its pin, sized the same way. A
-# size that would leave the SRAM's read paths short of setup is not taken.
-set tolerance 5.0              ;# ps
+# tolerance at SS or FF gets the cell that drives its clock pin alone resized,
+# in cell size and threshold voltage: its clock gate, or its own clock
+# buffer. The threshold voltage of a gate's driver is chosen with the gate.
+# Gates and buffers slow down more from FF to SS than the tree does, so both
+# corners are weighed alike. An SRAM that is still early behind the best
+# size, or that shares its leaf with flops, gets a new buffer at its pin,
+# sized the same way. A size that would leave the SRAM's read paths short of
+# setup, or its clock pin over the slew aim, is not taken.
 set sizes {}
 foreach size {2 3 4 4f 5 6f 8 10 12 12f 16f} {
   foreach flavour {R L SL} {
@@ -89,21 +70,70 @@ foreach size {2 3 4 4f 5 6f 8 10 12 12f 16f} {
   }
 }
 
-# A buffer that the clock-tree stage marked dont_touch is freed while it is
-# sized, since this stage is the one meant to size it, and marked again.
-proc best_size {buffer pin} {
-  global sizes target_slow target_fast
-  set held [$buffer isDoNotTouch]
-  $buffer setDoNotTouch 0
-  set floor [expr {min(0.0, [launch_slack $pin])}]
-  set best [list 1e9 [$buffer getMaster]]
-  foreach master $sizes {
-    $buffer swapMaster $master
-    set miss [expr {abs([late_arrival $pin func_slow] - $target_slow) + abs([late_arrival $pin func_fast] - $target_fast)}]
-    if {$miss < [lindex $best 0] && [launch_slack $pin] >= $floor} { set best [list $miss $master] }
+set gate_sizes {}
+foreach cell $sram_gate_cells {
+  foreach flavour {R L SL} { lappend gate_sizes [[ord::get_db] findMaster ${cell}_ASAP7_75t_$flavour] }
+}
+
+proc pin_miss {pin} {
+  expr {max(abs([late_arrival $pin func_slow] - $::target_slow), abs([late_arrival $pin func_fast] - $::target_fast))}
+}
+
+proc flavours {master} {
+  regexp {^(.*_ASAP7_75t_)(R|L|SL)$} [$master getName] -> stem
+  lmap flavour {R L SL} { [ord::get_db] findMaster $stem$flavour }
+}
+
+# The buffer or gate that drives the pin alone, or nothing
+proc own_driver {pin} {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  if {[llength [input_loads $net]] != 1} { return "" }
+  set driver [[$net getFirstOutput] getInst]
+  expr {[regexp {^(BUF|ICG)} [[$driver getMaster] getName]] ? $driver : ""}
+}
+
+# The gate in front of an SRAM pin and the gate's own driver
+proc gate_cells {pin} {
+  foreach gated $::gates {
+    lassign $gated gate buffer sram_pin
+    if {$sram_pin ne [sta::sta_to_db_pin $pin]} continue
+    set cells [list $gate]
+    set net [[$gate findITerm CLK] getNet]
+    set driver [[$net getFirstOutput] getInst]
+    if {[llength [input_loads $net]] == 1 && [string match BUF* [[$driver getMaster] getName]]} { lappend cells $driver }
+    return $cells
   }
-  $buffer swapMaster [lindex $best 1]
-  $buffer setDoNotTouch $held
+  return {}
+}
+
+# Every choice of the others' threshold voltages, one list each
+proc combinations {cells} {
+  set found [list {}]
+  foreach cell $cells {
+    set found [concat {*}[lmap done $found { lmap master [flavours [$cell getMaster]] { concat $done [list $master] } }]]
+  }
+  return $found
+}
+
+# Cells that the clock-tree stage marked dont_touch are freed while they are
+# sized, since this stage is the one meant to size them, and marked again.
+proc best_size {cell pin masters {others {}}} {
+  set cells [concat [list $cell] $others]
+  set held [lmap inst $cells { $inst isDoNotTouch }]
+  foreach inst $cells { $inst setDoNotTouch 0 }
+  set floor [expr {min(0.0, [launch_slack $pin])}]
+  set best [list [pin_miss $pin] [lmap inst $cells { $inst getMaster }]]
+  foreach combination [combinations $others] {
+    foreach inst $others master $combination { $inst swapMaster $master }
+    foreach master $masters {
+      $cell swapMaster $master
+      set miss [pin_miss $pin]
+      if {$miss >= [lindex $best 0] || [get_property $pin slew_max_rise] > $::sram_clock_slew} continue
+      if {[launch_slack $pin] >= $floor} { set best [list $miss [concat [list $master] $combination]] }
+    }
+  }
+  foreach inst $cells master [lindex $best 1] { $inst swapMaster $master }
+  foreach inst $cells was $held { $inst setDoNotTouch $was }
   return [lindex $best 0]
 }
 
@@ -113,28 +143,28 @@ foreach pin $sram_pins {
   set slow_was [late_arrival $pin func_slow]
   set fast_was [late_arrival $pin func_fast]
   set action kept
-  if {abs($slow_was - $target_slow) > $tolerance} {
+  set driver [own_driver $pin]
+  if {[pin_miss $pin] > $sram_clock_tolerance} {
     set iterm [sta::sta_to_db_pin $pin]
-    set driver [[$iterm getNet] getFirstOutput]
-    set buffer [$driver getInst]
-    set loads 0
-    foreach load [[$iterm getNet] getITerms] { incr loads [$load isInputSignal] }
-    set own [expr {$loads == 1 && [string match BUF* [[$buffer getMaster] getName]]}]
     set miss 1e9
-    if {$own} {
-      set miss [best_size $buffer $pin]
-      set action "resized [[$buffer getMaster] getName]"
+    if {$driver ne ""} {
+      set masters [expr {[string match ICG* [[$driver getMaster] getName]] ? $gate_sizes : $sizes}]
+      set miss [best_size $driver $pin $masters [lsearch -all -inline -not -exact [gate_cells $pin] $driver]]
+      set action "resized"
     }
-    if {[late_arrival $pin func_slow] < $target_slow - $tolerance && (!$own || $miss > 2 * $tolerance)} {
+    if {[late_arrival $pin func_slow] < $target_slow - $sram_clock_tolerance && ($driver eq "" || $miss > 2 * $sram_clock_tolerance)} {
       lassign [$iterm getAvgXY] found x y
       set inserted [insert_buffer -buffer_cell [lindex $clock_buffers 0] -load_pins [list $pin] \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
         -buffer_name sram_clock_eco_$eco_count -net_name sram_clock_eco_net_$eco_count]
-      set buffer [sta::sta_to_db_inst $inserted]
-      best_size $buffer $pin
-      set action "inserted [[$buffer getMaster] getName]"
+      set driver [sta::sta_to_db_inst $inserted]
+      best_size $driver $pin $sizes
+      set action "inserted"
       incr eco_count
     }
+  }
+  foreach cell [lsort -unique [concat [list $driver] [gate_cells $pin]]] {
+    if {$cell ne ""} { append action " [[$cell getMaster] getName]" }
   }
   puts $clock_table [format "%-60s SS %6.1f -> %6.1f  FF %6.1f -> %6.1f  %s" $name $slow_was \
     [late_arrival $pin func_slow] $fast_was [late_arrival $pin func_fast] $action]
@@ -164,12 +194,16 @@ if {[worst_slack -max -scene func_slow] < $setup_margin} {
 
 # PLACEMENT
 # Only new and resized cells may move. The rest stay locked for the
-# legalizer and are placed again as they were.
+# legalizer and are placed again as they were. A cell that changed its
+# threshold voltage alone keeps its outline and pins, so it stays too, and its
+# nets keep their wires.
+proc outline {master_name} { regsub {_(R|L|SL)$} $master_name "" }
+
 set changed {}
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+  if {![dict exists $before $name] || [outline [dict get $before $name]] ne [outline [[$inst getMaster] getName]]} {
     lappend changed $inst
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
@@ -214,12 +248,38 @@ write_db $out_dir/5_3_eco.odb
 write_def $out_dir/5_3_eco.def
 
 # RESULT ON NEW EXTRACTION
+# An SRAM pin that the new wires moved past the tolerance gets the threshold
+# voltages of its gate and the gate's driver, or of its buffer, chosen again.
+# Their outlines stay, so no wire changes, and the layout is written once
+# more. A pin still outside the tolerance at either corner stops the flow.
 read_extraction 5_3_eco
-puts $clock_table [format "flop mean late arrival after: %.1f ps SS, %.1f ps FF" [flop_mean func_slow] [flop_mean func_fast]]
+set target_slow [flop_mean $flop_pins func_slow]
+set target_fast [flop_mean $flop_pins func_fast]
+puts $clock_table [format "flop mean late arrival after: %.1f ps SS, %.1f ps FF" $target_slow $target_fast]
+set misses {}
+set trims 0
 foreach pin $sram_pins {
-  puts $clock_table [format "%-60s SS %6.1f  FF %6.1f" [get_full_name $pin] [late_arrival $pin func_slow] [late_arrival $pin func_fast]]
+  set action ""
+  set driver [own_driver $pin]
+  if {[pin_miss $pin] > $sram_clock_tolerance && $driver ne ""} {
+    best_size $driver $pin [flavours [$driver getMaster]] [lsearch -all -inline -not -exact [gate_cells $pin] $driver]
+    set action "threshold voltage"
+    incr trims
+  }
+  set slow [late_arrival $pin func_slow]
+  set fast [late_arrival $pin func_fast]
+  puts $clock_table [format "%-60s SS %6.1f  FF %6.1f  off %+5.1f %+5.1f  slew %4.1f  %s" [get_full_name $pin] $slow $fast \
+    [expr {$slow - $target_slow}] [expr {$fast - $target_fast}] [get_property $pin slew_max_rise] $action]
+  if {[pin_miss $pin] > $sram_clock_tolerance} { lappend misses [get_full_name $pin] }
+}
+if {[llength $gates]} {
+  puts $clock_table [format "worst enable slack at the SRAM gates, SS: %.1f ps" [sram_enable_slack [gated_srams $block]]]
 }
 close $clock_table
+if {$trims} {
+  write_db $out_dir/5_3_eco.odb
+  write_def $out_dir/5_3_eco.def
+}
 
 # HOLD BUFFERS
 # Buffers from every hold repair, told apart by their names (hold_count is a
@@ -260,9 +320,12 @@ foreach inst [$block getInsts] {
   dict set split $mode [list [incr count] [expr {$sum + $area}]]
 }
 
-source flow/report.tcl
 set extra [list eco_cells [llength $changed] router_violations $violations]
 dict for {mode figures} $split {
   lappend extra hold_${mode}_cells [lindex $figures 0] hold_${mode}_area_um2 [format %.1f [lindex $figures 1]]
 }
 report_stage 5_3_eco $extra
+
+if {[llength $misses]} {
+  error "eco: [llength $misses] SRAM clock pins more than $sram_clock_tolerance ps from the flops' mean: [join $misses {, }]"
+}

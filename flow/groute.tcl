@@ -56,6 +56,27 @@ proc stronger_masters {master} {
 
 estimate_parasitics -global_routing
 global_route -start_incremental
+
+# A net that every mode holds constant (scan_mode at the top) is timed in
+# neither, so no repair saw its slew, though sign-off checks it. The case
+# analysis on the ports is lifted while the limits are repaired, and set
+# again after.
+set held {}
+foreach {mode sdc} $modes {
+  set_mode $mode
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT"} continue
+    set value [sta::pin_sim_logic_value [sta::find_pin [$bterm getName]]]
+    if {$value in {0 1}} { lappend held [list $mode [$bterm getName] $value] }
+  }
+}
+foreach entry $held {
+  lassign $entry mode port value
+  set_mode $mode
+  unset_case_analysis [get_ports $port]
+}
+estimate_parasitics -global_routing
+
 set sized 0
 set drivers [violating_drivers]
 if {[llength $drivers] > 50} { set drivers {} }
@@ -69,6 +90,14 @@ foreach inst $drivers {
 }
 puts "drivers sized up for limits: $sized, misses left: [limit_violations]"
 if {[limit_violations] > 0} { repair_design }
+
+foreach entry $held {
+  lassign $entry mode port value
+  set_mode $mode
+  set_case_analysis $value [get_ports $port]
+}
+puts "case analysis lifted for the limits: [llength $held] ports and modes"
+estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
 set before {}
 foreach inst [$block getInsts] { dict set before [$inst getName] 1 }

@@ -11,6 +11,7 @@ INSERTION_LIMIT = 650.0  # ps, every flop and SRAM clock pin
 ENGINE_SKEW_LIMIT = 60.0  # ps, among the sinks of one engine
 CHIP_SKEW_LIMIT = 120.0  # ps, among all sinks of both levels
 SRAM_PINS = 49  # 48 macros, the register file with two clock pins
+SRAM_TOLERANCE = 5.0  # ps, each SRAM pin from its level's flop mean
 CORNERS = ("SS", "FF")
 
 
@@ -69,11 +70,15 @@ def main():
             flops = [row["late_ps"] for row in sinks if row["level"] == level and row["kind"] == "flop"]
             srams = [row["late_ps"] for row in sinks if row["level"] == level and row["kind"] == "sram"]
             spread = max(flops + srams) - min(flops + srams)
-            group_rows.append([corner, level, len(flops), f"{min(flops):.1f}", f"{statistics.mean(flops):.1f}",
+            mean = statistics.mean(flops)
+            offset = max(abs(sram - mean) for sram in srams)
+            group_rows.append([corner, level, len(flops), f"{min(flops):.1f}", f"{mean:.1f}",
                                f"{max(flops):.1f}", len(srams), f"{min(srams):.1f}", f"{max(srams):.1f}",
-                               f"{spread:.1f}"])
+                               f"{offset:.1f}", f"{spread:.1f}"])
             if level != "top" and spread > ENGINE_SKEW_LIMIT:
                 misses.append(f"{corner} {level} skew {spread:.1f} ps over {ENGINE_SKEW_LIMIT:.0f}")
+            if offset > SRAM_TOLERANCE:
+                misses.append(f"{corner} {level} SRAM pin {offset:.1f} ps from the flop mean, over {SRAM_TOLERANCE:.0f}")
         late = [row["late_ps"] for row in sinks]
         summary[corner] = (max(late), max(late) - min(late), ring)
         if max(late) > INSERTION_LIMIT:
@@ -100,8 +105,8 @@ def main():
               [[corner, f"{summary[corner][0]:.1f}", f"{INSERTION_LIMIT:.0f}", f"{summary[corner][1]:.1f}",
                 f"{CHIP_SKEW_LIMIT:.0f}", f"{summary[corner][2]:.1f}"] for corner in CORNERS]),
         "",
-        *simple_table(["corner", "level", "flops", "min", "mean", "max", "SRAM pins", "SRAM min", "SRAM max", "skew"],
-              group_rows),
+        *simple_table(["corner", "level", "flops", "min", "mean", "max", "SRAM pins", "SRAM min", "SRAM max",
+                       "SRAM off mean", "skew"], group_rows),
         "",
         *simple_table(["clock pin", "kind", "SS (ps)", "FF (ps)"], pin_rows),
         "",

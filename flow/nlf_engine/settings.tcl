@@ -50,6 +50,16 @@ set gate_fanout 400            ;# flops for each copy of a clock gate
 set setup_margin 0             ;# ps
 set hold_margin 5              ;# ps, for flat timing at the top
 
+# SRAM CLOCK GATES
+set sram_gate_cells {ICGx5 ICGx4DC ICGx6p67DC ICGx8DC} ;# each in R, L and SL
+set sram_gate_cell ICGx6p67DC_ASAP7_75t_SL ;# until sized
+set sram_driver_buffer BUFx4f_ASAP7_75t_SL ;# in front of each SRAM gate, until sized
+set sram_driver_sizes {3 4 4f 5 6f 8}
+set sram_clock_slew 45         ;# ps at SS at a gated SRAM's pins, against 60 at sign-off
+set sram_clock_tolerance 5     ;# ps from the flops' mean, at SS and FF
+set sram_gate_reach 60.0       ;# um, tree nets ranked around each driver
+set sram_gate_tries 3          ;# best-ranked of them, each tried in place
+
 # ROUTE AND FILL
 set route_adjustment 0.25      ;# global route capacity held back on every layer
 set route_time_limit 3600      ;# s, detailed route stops there with what is left
