@@ -5,9 +5,11 @@ Izoard-NLF has two clocks. ``clk`` (740.7 ps) runs the filter in both levels,
 and ``ring_clk`` (10 ns) runs the ring node at the top. Both trees are this
 block's own, built by the router's tree builder and balanced by the flow's
 scripts, so the chip takes each as a fixed insertion at the block's pins. The
-figures below are from run 11 (``make analysis`` on the routed top of run 11
-and the routed engine of run 9, flat, on extracted parasitics, derates
-included). The plan for each tree is in the specification (Izoard-NLF
+tree figures below are those of release 1.1, from run 11 (``make analysis`` on
+the routed top of run 11 and the routed engine of run 9, flat, on extracted
+parasitics, derates included). Release 1.2 keeps the trees and adds a gate in
+front of each engine SRAM and weight macro. Its figures are in section Gated
+SRAM clocks. The plan for each tree is in the specification (Izoard-NLF
 specification, section Clock tree plan).
 
 Engine tree
@@ -76,6 +78,52 @@ FF      134.4      139.8       147.2      135.5     141.2
 The engine's Liberty views carry the same insertion without derates as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` tables on ``clk``
 (175.7 to 202.4 ps at SS at the slew of ``u_engine0``'s pin).
+
+Gated SRAM clocks (release 1.2)
+-------------------------------
+
+From release 1.2 each engine SRAM and each weight macro is clocked through a
+gate of its own, and the macro's clock pin, not the gate, is the balanced
+sink. The structure was chosen in run 17 (``runs/r17_sram_clock_gates.rst``):
+
+- Each SRAM gate is a large clock gate (``ICGx5`` to ``ICGx8DC``, any
+  threshold voltage) beside the macro's clock pin, which it drives itself. A
+  gate of the smallest size would give the 25 fF pin about 250 to 360 ps of
+  slew at SS.
+- A driver buffer (``BUFx4f`` to ``BUFx8``) at the mouth of the macro channel
+  drives the gate, since the pins lie at the far end of the macros, about
+  45 um from the tree.
+- The driver's input is kept off the clock while the tree is built, so that
+  the tree builder neither balances the pins through the gates nor deepens the
+  tree to reach them. Afterwards ``flow/cts.tcl`` hangs each driver on the
+  buffered tree net within 120 um, and chooses the gate and driver cells, that
+  land the SRAM pin nearest the flops' mean at SS and FF alike. The gate then
+  leads the pin by 32 to 53 ps at SS.
+- The post-route stage (``flow/eco.tcl``) sizes the gate and the driver again
+  on extracted wires and stops with an error when an SRAM pin ends more than
+  5 ps from its level's flop mean at SS or FF.
+
+Gates and buffers slow down 1.7 to 2.0 times from FF to SS and the tree's nets
+1.5 times, while wire hardly changes. A long chain of cells after the tap
+cannot land on the mean at both corners, which is why the gate drives the pin
+with no buffer after it.
+
+Arrivals of release 1.2, flat on run 17's extracted parasitics
+(``doc/clock_arrival.rst``):
+
+=====================================  =====  =====  =====
+figure                                 SS     FF     limit
+=====================================  =====  =====  =====
+insertion, every ``clk`` sink          405.2  258.5  650
+skew across both levels                54.3   35.3   120
+skew in an engine, SRAMs included      22.7   18.5   60
+worst SRAM pin from its level's mean   4.1    3.4    5
+=====================================  =====  =====  =====
+
+The enable of every SRAM gate comes straight from its flop and keeps +251.2 ps
+(engine) and +435.4 ps (top) of setup to the gate at SS. The gates' test
+enable is ``scan_en``, so in ``shift`` every macro is clocked in every cycle,
+as in release 1.1.
 
 Ring clock
 ----------
