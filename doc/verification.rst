@@ -512,14 +512,95 @@ reset described above.
 ======================================  =================================================
 mutant                                  why it survives
 ======================================  =================================================
-reset of ``queue_off[1]`` inverted, so  Slot 1 of the sequencer's ready queue is never
-the slot reads 0 outside reset          filled. Blocks start at least T apart and a
-                                        compute takes about 48,000 cycles, so the
-                                        sequencer is idle when the two blocks of a row
-                                        end become ready, and it starts the first in
-                                        the cycle the second arrives. The mutant passed
-                                        ``off_blocks`` with off on the first block of a
-                                        row-end pair, and again with off on the second.
-                                        The full-queue branches of 1.0 are unreached
-                                        for the same reason.
+reset of ``queue_off[1]`` inverted, so  The reset value of slot 1 is only ever copied
+the slot reads 1 after a reset          into a slot that holds no block, so no output
+                                        changes. ``scripts/queue_off_proof.py`` (a CI
+                                        step) proves it for every input sequence from a
+                                        start of zeros (below).
 ======================================  =================================================
+
+Release 1.2
+-----------
+
+Release 1.2 clocks each engine SRAM and each weight macro only in the cycles of
+its chip enable (Izoard-NLF specification, section SRAM clock gating). The
+bench, its models and its cases are those of release 1.1, unchanged, and every
+port sees the same values in the same cycles.
+
+Same accesses as 1.1
+~~~~~~~~~~~~~~~~~~~~
+
+The early enables were compared with release 1.1 once, in a scratch harness
+outside the project: all eleven runs on both RTL versions, logging every
+access of all 44 gated macros (cycle, write enable, address, write data). Over
+3,954,176 cycles and 12,515,294 accesses (1,034,524 writes) the logs were the
+same, and at four MAC columns (``workload``, ``decisions``, ``commits``) over
+4,376,494 cycles and 8,110,977 accesses. A wrong write decode planted in the
+new RTL changed 28 of the logs. In 1.1 the same runs had given 161,468,450
+clock edges to macros whose chip enable was low.
+
+Check of the gated SRAMs
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tb/nlf_sram_gate_checks.sv`` binds a check to every ``fakeram_256x64`` and
+``fakeram7_64x256``, and a watcher to every clock gate's ``SE`` pin. At each
+falling edge of ``clk`` after the first core reset, outside scan shift, it
+checks:
+
+- the macro's clock pulsed once in a cycle whose chip enable was high, and not
+  at all in a cycle whose chip enable was low;
+- the chip enable is 0 or 1 outside reset;
+- the chip enable is low while the core is quiet (no block in flight, as the
+  power checks define it), but for a weight macro that a ring write reaches.
+
+A run in which no macro edge was judged fails, and the last lines give the
+macro-cycles judged. Scan shift is taken only when every gate's ``SE`` is
+high, so a single faulty ``SE`` cannot switch the check off. The eleven runs
+judged 173.7 million macro-cycles with no fault.
+
+Sign-off does not let the design bench reach inside the design, so the check
+runs in the second bench of both levels (``[[extra_bench]]``, with the
+quiet-core checks, on ``reset_min`` and ``workload``). It counts for mutants
+and coverage in every run but not at a release. The plan asked for it in the
+design bench, which the rule rules out.
+
+============================================  ==================================================
+bad input (a scratch copy)                    result
+============================================  ==================================================
+a gate's enable tied to 1                     11 of 11 runs fail: ``macro clock pulsed 1 times
+                                              with ce_in 0``
+residual buffer 1's early enable ORed with 1  11 of 11 runs fail: ``ce_in is high with no block
+                                              in flight``
+the binds to the macros removed               11 of 11 runs fail: ``no macro clock edge was
+                                              checked``
+============================================  ==================================================
+
+With the check in the design bench, its eleven runs took 31.9 to 35.8 s against
+27.5 to 31.2 s without, on a loaded machine, under the 40 s limit. In the
+second bench, where it now runs, its cost was not measured on its own.
+
+Not covered in 1.2
+~~~~~~~~~~~~~~~~~~
+
+- An enable that is widened while a block is in flight is not seen: residual
+  buffer 1 also enabled on the reads of buffer 0 passes the check, and the
+  engine's mutant that enables input-buffer macro 0 during writes to buffer 1
+  survives. Catching these needs each macro's enable compared with its actual
+  accesses.
+- The comparison with release 1.1 above is a scratch run and is not repeated.
+
+Proof for ``queue_off[1]``
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/queue_off_proof.py`` builds a miter of ``nlf_weight_seq`` against a
+copy with the reset of ``queue_off[1]`` inverted, with every input free and
+both copies reading the same macro data, and compares every output and macro
+pin. ABC proves it (signal correspondence, then PDR) in about 22 s from a
+start of zeros, which is sign-off's own start for equivalence. The reason is
+not that slot 1 stays empty: its reset value is only ever copied into a slot
+that holds no block. The reset of ``queue_off[0]`` inverted is proved
+equivalent too. On bad inputs, ``--change "compute_off <= 1'b0;"
+"compute_off <= 1'b1;"`` exits 1 with a difference in cycle 1, and a change of
+``queue_off[1]`` that needs a whole block to show exits 2 with no proof, which
+the CI step counts as a failure. An arbitrary equal start state is argued, not
+proved.
