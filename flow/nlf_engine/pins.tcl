@@ -1,22 +1,22 @@
 # PORT PINS
-# Every pin is on the spine-facing edge. The clock pin sits at the inner end,
-# next to the channel where the top branches its clock, and the weight bus
-# fills the stretch beside it under the station copies.
-set die [$block getDieArea]
-set die_width [expr {double([$die xMax]) / $dbu}]
-set inner_end $die_width
-
-place_pin -pin_name clk -layer [lindex $pin_layers end] -location [list [expr {$inner_end - $clock_inset}] 0] \
-  -force_to_die_boundary
-
-set weight_names {}
-set other_names {}
-foreach bterm [$block getBTerms] {
-  set name [$bterm getName]
-  if {[$bterm getSigType] in {POWER GROUND} || $name eq "clk"} continue
-  if {[string match $weight_pins $name]} { lappend weight_names $name } else { lappend other_names $name }
+# The pins stand exactly where the released layout has them, so that the
+# parent and the chip take this build in place of the last one. The table was
+# written from that layout (frozen_pins.tcl). Every signal port must have a
+# pin there, and every pin a port.
+source flow/$design/frozen_pins.tcl
+set tech [$db getTech]
+set placed 0
+foreach pin $frozen_pins {
+  lassign $pin name layer_name x_low y_low x_high y_high status
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} { error "pins: $name is in the frozen table but not a port of $design" }
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin [$tech findLayer $layer_name] $x_low $y_low $x_high $y_high
+  $bpin setPlacementStatus [expr {$status eq "FIXED" ? "FIRM" : $status}]
+  incr placed
 }
-set weight_start [expr {$inner_end - $weight_span}]
-set_io_pin_constraint -pin_names $weight_names -region $pin_edge:$weight_start-[expr {$inner_end - 2 * $clock_inset}]
-set_io_pin_constraint -pin_names $other_names -region $pin_edge:0-$weight_start
-place_pins -hor_layers M4 -ver_layers $pin_layers -exclude left:* -exclude right:* -exclude top:*
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  if {![llength [$bterm getBPins]]} { error "pins: port [$bterm getName] has no pin in the frozen table" }
+}
+puts "pins: $placed placed from the frozen table"

@@ -1,7 +1,6 @@
 # FLOORPLAN
 set utilization 0.62           ;# cells, taps and macros over the core, after growth
 set growth 0.08                ;# cells that the clock tree and repair add
-set aspect 1.53                ;# width over height of the core
 set core_margin 1.08           ;# die edge to core, four rows
 set site asap7sc7p5t
 
@@ -20,10 +19,8 @@ set macro_halo 1.0             ;# rows cut around each macro
 
 # PINS
 set pin_edge bottom            ;# faces the spine
-set pin_layers {M3}            ;# one layer, so mirrored copies keep their pins on tracks
 set weight_pins {wt_*}
 set weight_span 60.0           ;# weight pins in this stretch at the inner end
-set clock_inset 1.0            ;# clock pin from the inner corner
 
 # POWER
 set supply_pin_layer M6

@@ -28,12 +28,7 @@ set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
 # PINS
-set ring_pins {ring_*}         ;# north edge, over the west strip
-set west_pins {west_*}
-set east_pins {east_*}
 set port_band_width 4.0        ;# west and east port registers next to their pins
-set horizontal_pin_layer M4
-set vertical_pin_layer M5
 
 # POWER
 set m5_strap_pitch 5.4
