@@ -56,12 +56,15 @@ puts $clock_table [format "flop mean late arrival: %.1f ps SS, %.1f ps FF" $targ
 # Each SRAM whose extracted arrival misses the flops' mean by more than the
 # tolerance at SS or FF gets the cell that drives its clock pin alone resized,
 # in cell size and threshold voltage: its clock gate, or its own clock
-# buffer. The threshold voltage of a gate's driver is chosen with the gate.
-# Gates and buffers slow down more from FF to SS than the tree does, so both
-# corners are weighed alike. An SRAM that is still early behind the best
+# buffer. The size and threshold voltage of a gate's driver are chosen with
+# the gate, since the two cells track the corners differently and the pair
+# can land nearer the mean at both than the gate alone. Gates and buffers
+# slow down more from FF to SS than the tree does, so both corners are
+# weighed alike. An SRAM that is still early behind the best
 # size, or that shares its leaf with flops, gets a new buffer at its pin,
 # sized the same way. A size that would leave the SRAM's read paths short of
-# setup, or its clock pin over the slew aim, is not taken.
+# setup, or its clock pin or its gate's clock pin over the slew aim, is not
+# taken.
 set sizes {}
 foreach size {2 3 4 4f 5 6f 8 10 12 12f 16f} {
   foreach flavour {R L SL} {
@@ -106,29 +109,48 @@ proc gate_cells {pin} {
   return {}
 }
 
-# Every choice of the others' threshold voltages, one list each
-proc combinations {cells} {
+# Every choice of the others' masters, one list each: their threshold
+# voltages, or with driver_sizes also the sizes of a gate's driver buffer
+proc combinations {cells {choices flavours}} {
   set found [list {}]
   foreach cell $cells {
-    set found [concat {*}[lmap done $found { lmap master [flavours [$cell getMaster]] { concat $done [list $master] } }]]
+    set found [concat {*}[lmap done $found { lmap master [$choices [$cell getMaster]] { concat $done [list $master] } }]]
   }
   return $found
 }
 
+proc driver_sizes {master} {
+  if {![string match BUF* [$master getName]]} { return [flavours $master] }
+  set found {}
+  foreach size $::sram_driver_sizes {
+    foreach flavour {R L SL} { lappend found [[ord::get_db] findMaster BUFx${size}_ASAP7_75t_$flavour] }
+  }
+  return $found
+}
+
+# Slew at the SRAM pin and at the clock pin of any gate among the cells
+proc slews_ok {pin cells} {
+  set pins [list $pin]
+  foreach inst $cells {
+    if {[string match ICG* [[$inst getMaster] getName]]} { lappend pins [sta::db_to_sta_pin [$inst findITerm CLK]] }
+  }
+  expr {[tcl::mathfunc::max {*}[lmap each $pins { get_property $each slew_max_rise }]] <= $::sram_clock_slew}
+}
+
 # Cells that the clock-tree stage marked dont_touch are freed while they are
 # sized, since this stage is the one meant to size them, and marked again.
-proc best_size {cell pin masters {others {}}} {
+proc best_size {cell pin masters {others {}} {choices flavours}} {
   set cells [concat [list $cell] $others]
   set held [lmap inst $cells { $inst isDoNotTouch }]
   foreach inst $cells { $inst setDoNotTouch 0 }
   set floor [expr {min(0.0, [launch_slack $pin])}]
   set best [list [pin_miss $pin] [lmap inst $cells { $inst getMaster }]]
-  foreach combination [combinations $others] {
+  foreach combination [combinations $others $choices] {
     foreach inst $others master $combination { $inst swapMaster $master }
     foreach master $masters {
       $cell swapMaster $master
       set miss [pin_miss $pin]
-      if {$miss >= [lindex $best 0] || [get_property $pin slew_max_rise] > $::sram_clock_slew} continue
+      if {$miss >= [lindex $best 0] || ![slews_ok $pin $cells]} continue
       if {[launch_slack $pin] >= $floor} { set best [list $miss [concat [list $master] $combination]] }
     }
   }
@@ -149,7 +171,7 @@ foreach pin $sram_pins {
     set miss 1e9
     if {$driver ne ""} {
       set masters [expr {[string match ICG* [[$driver getMaster] getName]] ? $gate_sizes : $sizes}]
-      set miss [best_size $driver $pin $masters [lsearch -all -inline -not -exact [gate_cells $pin] $driver]]
+      set miss [best_size $driver $pin $masters [lsearch -all -inline -not -exact [gate_cells $pin] $driver] driver_sizes]
       set action "resized"
     }
     if {[late_arrival $pin func_slow] < $target_slow - $sram_clock_tolerance && ($driver eq "" || $miss > 2 * $sram_clock_tolerance)} {
