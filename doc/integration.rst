@@ -136,6 +136,28 @@ top's layout, placement, netlist and parasitics in place of 1.0's.
   1,167 (run 15), well below 2,000, but the chip's scan patterns must be made
   again from the 1.1 netlist.
 
+Release 1.2
+-----------
+
+Release 1.2 clocks each engine SRAM and each weight macro only in the cycles of
+its chip enable, for power (Izoard-NLF power). It is a new build of both levels
+by the flow and fits where release 1.1 fits:
+
+- The pins, the pin order and the outline of both levels are those of 1.1. The
+  floorplan places every pin from a table written from the 1.1 layouts, and
+  ``doc/pins_top.rst`` and ``doc/pins_engine.rst`` come out unchanged.
+- The function and every port's timing are those of 1.1. The west and east
+  budgets still count from the mean clock arrival at the port registers, which
+  the new tree keeps within a few picoseconds of 1.1 (Izoard-NLF hold closure,
+  section Release 1.2).
+- The bump sites, the supply grid and the abutment budgets are unchanged.
+- The engine's views change with its new netlist and layout: a parent that
+  times the top with the engines as cells takes the 1.2 LEF and Liberty
+  (Izoard-NLF hand-off views).
+- The scan chains are stitched anew, so the chip's scan patterns must be made
+  again from the 1.2 netlists. The chain count and the clock of each chain are
+  those of 1.1.
+
 Open items
 ----------
 

@@ -13,6 +13,18 @@ proc port_band {block name cells box} {
   puts [format "region %s: %d registers in %.2f %.2f %.2f %.2f" $name [llength $cells] {*}$box]
 }
 
+# The west band runs from above the west-strip macros to the top of the core,
+# the stretch that holds the west pins.
+set west_macro_top $margin_y
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[[$inst getMaster] isBlock] && [$box xMin] < round($west_edge * $dbu)} {
+    set west_macro_top [expr {max($west_macro_top, double([$box yMax]) / $dbu)}]
+  }
+}
+set west_port_bottom [expr {$west_macro_top + 2 * $macro_halo}]
+set west_port_top [expr {$die_height - $margin_y}]
+
 set west_registers [get_fanout -from [get_ports west_*] -endpoints_only -only_cells]
 port_band $block west_port_registers $west_registers \
   [list $margin_x $west_port_bottom [expr {$margin_x + $port_band_width}] $west_port_top]
