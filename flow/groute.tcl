@@ -12,7 +12,10 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # GLOBAL ROUTE
+# A level may keep its clock trunks, the clock nets that reach no register or
+# macro, on the upper layers that the tree was estimated on.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
+if {[info exists clock_trunk_layers]} { set_routing_layers -clock $clock_trunk_layers }
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
 global_route -congestion_report_file $out_dir/5_1_congestion.rpt
 
@@ -56,6 +59,127 @@ proc stronger_masters {master} {
 
 estimate_parasitics -global_routing
 global_route -start_incremental
+
+# SRAM CLOCK PINS ON GLOBAL ROUTES
+# The channel wires to the SRAM clock pins read later on global routes than
+# on the placement estimates that chose their taps (up to 30 ps at the top),
+# and the post-route stage can slow a pin down but not bring it forward. A
+# pin that now lands late at SS or FF has the buffer that joins it to the
+# tree (the gate's driver, or the pin's own buffer) moved one level up, onto
+# the input net of the tree buffer above, and is then sized back towards the
+# flops' mean. Detailed routing and extraction still made these pins 4 to 7
+# ps later than their global routes did, so the sizing aims a whole
+# tolerance early, which the post-route stage can take back by slowing a pin.
+# A move stays only if the pin ends nearer its aim.
+source flow/report.tcl
+set flop_pins [flop_clock_pins]
+set target_slow [flop_mean $flop_pins func_slow]
+set target_fast [flop_mean $flop_pins func_fast]
+set aim_slow [expr {$target_slow - $sram_clock_tolerance}]
+set aim_fast [expr {$target_fast - $sram_clock_tolerance}]
+
+proc pin_miss {pin} {
+  expr {max(abs([late_arrival $pin func_slow] - $::aim_slow), abs([late_arrival $pin func_fast] - $::aim_fast))}
+}
+
+proc pin_late {pin} {
+  expr {[late_arrival $pin func_slow] > $::target_slow + $::sram_clock_tolerance || \
+        [late_arrival $pin func_fast] > $::target_fast + $::sram_clock_tolerance}
+}
+
+proc cell_masters {inst} {
+  regexp {^(BUF|ICG)(x[0-9a-zA-Z]+)_ASAP7_75t_} [[$inst getMaster] getName] -> kind size
+  set names [expr {$kind eq "ICG" ? $::sram_gate_cells : [lmap size {3 4 4f 5 6f 8 10 12 12f 16f} { string cat BUFx $size }]}]
+  set found {}
+  foreach name $names {
+    foreach flavour {R L SL} { lappend found [[ord::get_db] findMaster ${name}_ASAP7_75t_$flavour] }
+  }
+  return $found
+}
+
+# Each cell in turn takes the master that lands the pin nearest its aim,
+# within the slew aim at the pin and at any gate's clock pin.
+proc size_towards_mean {pin cells} {
+  set pins [list $pin]
+  foreach inst $cells {
+    if {[string match ICG* [[$inst getMaster] getName]]} { lappend pins [sta::db_to_sta_pin [$inst findITerm CLK]] }
+  }
+  foreach round {1 2} {
+    foreach inst $cells {
+      set best [list [pin_miss $pin] [$inst getMaster]]
+      foreach master [cell_masters $inst] {
+        $inst swapMaster $master
+        if {[tcl::mathfunc::max {*}[lmap each $pins { get_property $each slew_max_rise }]] > $::sram_clock_slew} continue
+        set miss [pin_miss $pin]
+        if {$miss < [lindex $best 0]} { set best [list $miss $master] }
+      }
+      $inst swapMaster [lindex $best 1]
+    }
+  }
+  pin_miss $pin
+}
+
+set moved 0
+foreach pin [all_registers -rise_clock [lindex [all_clocks] 0] -edge_triggered -clock_pins] {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  if {[[$inst getMaster] getName] ni $sram_masters || ![pin_late $pin]} continue
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  if {[llength [input_loads $net]] != 1} continue
+  set cells [list [[$net getFirstOutput] getInst]]
+  set tap [lindex $cells 0]
+  if {[string match ICG* [[$tap getMaster] getName]]} {
+    set gate_net [[$tap findITerm CLK] getNet]
+    if {[llength [input_loads $gate_net]] != 1} continue
+    set tap [[$gate_net getFirstOutput] getInst]
+    lappend cells $tap
+  }
+  if {![string match BUF* [[$tap getMaster] getName]]} continue
+  set input [$tap findITerm A]
+  set tap_net [$input getNet]
+  set upper [[$tap_net getFirstOutput] getInst]
+  if {![string match BUF* [[$upper getMaster] getName]]} continue
+  # A pin that a copy of a clock gate feeds through the tree's buffers also
+  # has that gate sized. An x1 gate tracks the corners apart from the
+  # buffers, and no size of the pin's own buffer alone took back the miss
+  # at FF that it left. Its other sinks move a little with it.
+  set net_above [[$upper findITerm A] getNet]
+  foreach level {1 2} {
+    set above [$net_above getFirstOutput]
+    if {$above eq "NULL"} break
+    set above [$above getInst]
+    if {[string match ICG* [[$above getMaster] getName]]} {
+      lappend cells $above
+      break
+    }
+    if {![string match BUF* [[$above getMaster] getName]]} break
+    set net_above [[$above findITerm A] getNet]
+  }
+  set slow_was [late_arrival $pin func_slow]
+  set fast_was [late_arrival $pin func_fast]
+  set miss_was [pin_miss $pin]
+  set masters_was [lmap cell $cells { $cell getMaster }]
+  set touch_held [lmap cell $cells { $cell isDoNotTouch }]
+  foreach cell $cells { $cell setDoNotTouch 0 }
+
+  $input disconnect
+  $input connect [[$upper findITerm A] getNet]
+  estimate_parasitics -global_routing
+  set miss [size_towards_mean $pin $cells]
+  if {$miss < $miss_was} {
+    incr moved
+    set action "moved up"
+  } else {
+    $input disconnect
+    $input connect $tap_net
+    foreach cell $cells master $masters_was { $cell swapMaster $master }
+    estimate_parasitics -global_routing
+    set action "kept"
+  }
+  foreach cell $cells was $touch_held { $cell setDoNotTouch $was }
+  puts [format "SRAM clock pin %s: SS %.1f -> %.1f, FF %.1f -> %.1f against %.1f and %.1f ps, %s" [get_full_name $pin] \
+    $slow_was [late_arrival $pin func_slow] $fast_was [late_arrival $pin func_fast] $target_slow $target_fast $action]
+}
+puts "SRAM clock pins moved up on global routes: $moved"
 
 # A net that every mode holds constant (scan_mode at the top) is timed in
 # neither, so no repair saw its slew, though sign-off checks it. The case

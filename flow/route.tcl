@@ -11,6 +11,7 @@ set_dont_use $::env(DONT_USE)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
+if {[info exists clock_trunk_layers]} { set_routing_layers -clock $clock_trunk_layers }
 
 # FILL
 # Fillers go in ahead of the router, so that it sees their rails.

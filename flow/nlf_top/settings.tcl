@@ -54,6 +54,7 @@ set max_chain_length 2000
 # The engines are sinks, balanced by their views' insertion range.
 set sram_masters {fakeram7_64x256 fakeram7_2048x39 fakeregfile_128x64}
 set clock_wire_layer M5
+set clock_trunk_layers M5-M7   ;# as estimated; the west sinks came 30 ps late on global routes
 set clock_buffers {BUFx12f_ASAP7_75t_SL}
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_skew 40              ;# ps, among the top's own sinks
