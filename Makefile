@@ -7,6 +7,9 @@ SIGNOFF_SDC_DIR ?= /opt/signoff
 RTL_DIR ?= rtl
 BUILD ?= build/flow
 THREADS ?= 4
+# Synthesis and layout repeat exactly only at a fixed thread count, and the
+# released layouts are built at this one.
+FLOW_THREADS := 8
 
 ENGINE := $(BUILD)/nlf_engine
 TOP := $(BUILD)/nlf_top
