@@ -42,7 +42,7 @@ $(EQ)/$(1)/in/stages/ladder.txt: $(EQ)/$(1)/stages.sig
 	SDC_FILE=$(2) RTL_FILES="$$(RTL_FILES)" BLACKBOXES="$(3)" \
 	SLOW_LIBS="$$(SS_LIBS)" MACRO_LIBS="$(4)" KIT_LEFS="$$(KIT_LEFS)" \
 	DONT_USE="$$(DONT_USE)" TIE_LOW="$$(TIE_LOW)" TIE_HIGH="$$(TIE_HIGH)" \
-	THREADS=$$(THREADS) SYNTH_EFFORT=$$(SYNTH_EFFORT) SIGNOFF_SDC_DIR=$$(SIGNOFF_SDC_DIR) \
+	THREADS=$$(FLOW_THREADS) SYNTH_EFFORT=$$(SYNTH_EFFORT) SIGNOFF_SDC_DIR=$$(SIGNOFF_SDC_DIR) \
 	$$(SYNTHESIS) tools/synth_stages.tcl > $(EQ)/$(1)/stages.log 2>&1 || { tail -20 $(EQ)/$(1)/stages.log; exit 1; }
 	@test -s $$@
 

@@ -16,14 +16,14 @@ define run_synthesis
 	@DESIGN=$(1) OUT_DIR=$(2) SDC_FILE=$(3) RTL_FILES="$(4)" BLACKBOXES="$(5)" \
 	SLOW_LIBS="$(SS_LIBS)" MACRO_LIBS="$(6)" KIT_LEFS="$(KIT_LEFS)" \
 	DONT_USE="$(DONT_USE)" TIE_LOW="$(TIE_LOW)" TIE_HIGH="$(TIE_HIGH)" \
-	THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) SIGNOFF_SDC_DIR=$(SIGNOFF_SDC_DIR) \
+	THREADS=$(FLOW_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) SIGNOFF_SDC_DIR=$(SIGNOFF_SDC_DIR) \
 	$(SYNTHESIS) $(SYNTH_SCRIPT) > $(2)/synth.log 2>&1 || { tail -20 $(2)/synth.log; exit 1; }
 	@grep -E "FLOW-04[0-2]" $(2)/synth.log || true
 endef
 
 # $(call run_layout,SCRIPT,LOG)
 define run_layout
-	$(LAYOUT) -no_init -no_splash -threads $(THREADS) -exit $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
+	$(LAYOUT) -no_init -no_splash -threads $(FLOW_THREADS) -exit $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
 endef
 
 # $(call run_picture,SCRIPT,LOG)
