@@ -119,10 +119,17 @@ proc size_towards_mean {pin cells} {
   pin_miss $pin
 }
 
+# Every clock pin of every SRAM, the register file's write clock too, which
+# has no arc out of it and so is no register clock to the timer.
+set sram_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $sram_masters} continue
+  foreach pin [get_pins -of_objects [sta::db_to_sta_inst $inst] -filter "is_clock"] { lappend sram_pins $pin }
+}
+
 set moved 0
-foreach pin [all_registers -rise_clock [lindex [all_clocks] 0] -edge_triggered -clock_pins] {
-  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-  if {[[$inst getMaster] getName] ni $sram_masters || ![pin_late $pin]} continue
+foreach pin $sram_pins {
+  if {![pin_late $pin]} continue
   set net [[sta::sta_to_db_pin $pin] getNet]
   if {[llength [input_loads $net]] != 1} continue
   set cells [list [[$net getFirstOutput] getInst]]
