@@ -2,14 +2,15 @@ Run 17: both levels rebuilt with gated SRAM clocks (release 1.2)
 ================================================================
 
 ``make route-engine gds-engine views-engine`` and then ``make route-top
-gds-top`` (8 threads) on the release 1.2 RTL, in which each engine SRAM and
+gds-top`` at 8 threads on the release 1.2 RTL, in which each engine SRAM and
 each weight macro takes its clock through a gate of its own, followed by
-``make analysis`` for flat timing and the clock arrival table. Floorplan, pins,
+``make analysis`` for flat timing and the clock arrival table. Floorplan,
 macros and power grid are those of 1.1. The layouts recorded here were built
-from the flow at commit ``9240cce``.
+by the flow at commit ``60b2d74``. The run took several builds, and each fix
+below went into the next.
 
-First tries
------------
+Gate structure
+--------------
 
 - The plan's structure, an x1 gate with a clock buffer after it and the gate
   hung on the tree as a sink, was tried first on the engine. With the gates
@@ -28,29 +29,59 @@ First tries
   nearest tree net, and a gate hung on that wire read 82.7 ps of clock slew at
   its ``CLK`` pin at SS.
 
-Fix
----
-
-Each SRAM gate is made a large gate (``ICGx5`` to ``ICGx8DC``) that drives the
+Each SRAM gate is now a large gate (``ICGx5`` to ``ICGx8DC``) that drives the
 macro pin itself, beside the pin, and a driver buffer at the mouth of the macro
-channel drives the gate. The driver's input stays off the clock while the tree
-is built. After the tree (and, at the top, after its balancing), the clock
-script ranks the buffered tree nets within reach of each driver, tries the best
-three in place with every size and threshold voltage of gate and driver, and
-keeps the one whose SRAM pin lands nearest the flops' mean at SS and FF alike
-(``4_cts_sram_taps.txt``). The post-route stage sizes gate and driver again on
-extracted wires and fails when a pin ends more than 5 ps from the mean at
-either corner. The gate's lead over the macro pin is 32 to 53 ps at SS, and the
-enable path keeps +251.2 ps (engine) and +435.4 ps (top) at SS.
+channel drives the gate (``doc/clock.rst``, section Gated SRAM clocks).
 
-Sign-off's electrical check then failed the top once on the net of
-``scan_mode``, which both modes hold constant, so that no repair had timed it::
+Pins and outline
+----------------
 
-    slew/func/SS: 7 pins over; worst _49470_/B1 0.5249 ns
+The first routed pair moved pins at both levels and gave the engine a die of
+104.22 um against 1.1's 104.49 um, because the engine's floorplan sized its
+die from the cell area and both levels placed their pins with the pin placer.
+The pin tables (``make pins``) showed it. Both levels now take every signal pin,
+and the engine its die, from tables written from the 1.1 layouts
+(``scripts/frozen_pins.py``), and the pin tables of this run equal 1.1's.
 
-The global-route stage now lifts the case analysis on held ports while it
-repairs the limits. One inverter was sized up, and the engine came out byte for
-byte the same.
+On the frozen outline one line-buffer pin of the engine ended 5.1 ps late at
+SS with only its driver's threshold voltage free. The post-route stage now
+sizes the driver with the gate, and every engine SRAM pin lands within 2.9 ps.
+
+Top SRAM pins
+-------------
+
+The first top builds stopped in the post-route stage with four pins 10 to
+22 ps late, which no size of their last cells could bring forward:
+
+====================================  ==============  ================
+pin                                   SS / FF         after
+====================================  ==============  ================
+``u_weight_seq.gen_weight[0]``        +21.7 / +23.5   +3.9 / +2.1 ps
+``u_weight_seq.gen_weight[1]``        +19.7 / +22.6   -0.9 / -2.0 ps
+``u_in_dist.u_line.g_macro[0]``       +11.3 / +10.1   -3.7 / +4.3 ps
+``u_in_dist.u_halo.u_rf`` ``rclk``    +13.8 / +12.8   -2.9 / +5.3 ps
+====================================  ==============  ================
+
+The SRAM pins in the west part of the top read 18 to 35 ps later on global
+routes than on the placement estimates that chose their taps. Three changes
+followed, each judged on the next build:
+
+- The clock trunks, the clock nets that reach no register or macro, are held
+  to M5 to M7, the layers the tree is estimated on (``clock_trunk_layers``).
+  The worst offset at global route fell from +31.8 to +20.2 ps.
+- The global-route stage moves the tap of a pin that lands late one level up
+  the tree and sizes its cells, the gate copy above it included, to aim a
+  tolerance early. Seven pins moved, and all but the left-halo store's came
+  within 4.3 ps after the post-route stage.
+- The left-halo store has a write clock (``wclk``) with no arc out of it, which
+  the timer does not list as a register clock. The flat clock table showed it
+  17.7 ps late, and both stages now take every clock pin of every SRAM.
+
+The store's two pins still end 5.3 and 5.2 ps late at FF and 2.9 ps early at
+SS. Its clock passes a copy of the distributor's clock gate, which tracks the
+corners apart from the buffer tree, and no size of its leaf or of that gate
+closed the 8 ps between the corners. The miss is listed in ``tb/pending``
+(``sram_clock_balance``), which lets the post-route stage go on.
 
 Results
 -------
@@ -61,36 +92,37 @@ Layout figures come from the stage records in ``build/flow``, the shares from
 ``build/analysis/flat_6_final``.
 
 ==============================================  ======================  ======================
-figure                                          1.1 (runs 9, 11, 14)    run 17
+figure                                          1.1 (runs 9, 14, 15)    run 17
 ==============================================  ======================  ======================
-engine cells synthesized / routed               33,621 / 38,238         32,992 / 37,667
-top cells synthesized / routed                  39,388 / 55,222         39,411 / 54,648
-engine setup WNS at SS / hold WNS at FF          +9.9 / +9.9 ps          +5.8 / +8.5 ps
-top setup WNS at SS / hold WNS at FF             +44.5 / +9.0 ps         +70.4 / +8.3 ps
-flat setup WNS at SS / hold WNS at FF            +9.9 / +9.0 ps          +5.8 / +8.2 ps
-SRAM pins from the flops' mean, SS / FF         within 5 ps             within 4.1 / 3.4 ps
-insertion at SS / FF                            408.6 / 260.5 ps        405.2 / 258.5 ps
-skew across both levels, SS / FF                55.9 / 38.4 ps          54.3 / 35.3 ps
-skew in an engine with its SRAMs, SS / FF       19.9 / 12.7 ps          22.7 / 18.5 ps
-hold buffers, engine / top                      3.5% / 3.08%            3.54% / 4.56%
-SLVT cells, engine / top                        12.2% / 7.46%           16.50% / 6.57%
+engine cells synthesized / routed               33,621 / 38,238         32,992 / 37,648
+top cells synthesized / routed                  39,388 / 55,222         39,411 / 55,355
+engine setup WNS at SS / hold WNS at FF         +9.9 / +9.9 ps          +10.5 / +9.6 ps
+top setup WNS at SS / hold WNS at FF            +44.5 / +9.0 ps         +68.1 / +8.3 ps
+flat setup WNS at SS / hold WNS at FF           +9.9 / +9.0 ps          +10.5 / +8.5 ps
+engine SRAM pins from the mean, SS / FF         within 5 ps             within 2.9 / 2.1 ps
+top SRAM pins from the mean, SS / FF            within 5 ps             within 3.9 / 5.3 ps
+insertion at SS / FF                            408.6 / 260.5 ps        391.0 / 257.7 ps
+skew across both levels, SS / FF                55.9 / 38.4 ps          50.7 / 43.3 ps
+skew in an engine with its SRAMs, SS / FF       19.9 / 12.7 ps          23.2 / 16.8 ps
+hold buffers, engine / top                      3.5% / 3.08%            3.41% / 3.37%
+SLVT cells, engine / top                        12.2% / 7.46%           14.82% / 7.87%
 global-route overflow (real capacity)           none                    none
 router violations after the post-route stage    0                       0
 ==============================================  ======================  ======================
 
 The engine's worst setup path lies in the MAC columns, as in 1.1, and the flat
-setup WNS is the engine's own. The engine's ``qw_*`` inputs now end at the
-input buffer's enable flops: they use 251.0, 245.0 and 235.9 ps of the
-engine's 296.3 ps share (``doc/port_budgets.rst``), so the 60/40 split and the
-constraints stand. The mean clock arrival at the top's port registers is 3 to
-4 ps earlier than in 1.1 at every corner (350.6 ps at SS against 355.0).
+setup WNS is the engine's own. The enable of every SRAM gate keeps +262.6 ps
+(engine) and +382.5 ps (top) of setup to its gate at SS. The engine's ``qw_*``
+inputs now end at the input buffer's enable flops and stay inside the engine's
+share of the period (``doc/port_budgets.rst``).
 
 Unchecked here
 --------------
 
-- The top's functional hold buffers rose from 1,172 to 2,501 cells. The share
-  stays under the plan's 5%, and the cause was not traced.
-- Global-route estimates misjudge the long channel wires to the gates: the
-  SRAM offsets read -13 ps (engine) and +29 ps (top) at that stage, which the
-  post-route stage corrects on extracted wires.
+- The top's insertion came out 17.6 ps shorter at SS than in 1.1 (391.0
+  against 408.6 ps); the plan asked for it to stay. The mean arrival at the
+  port registers, from which the west and east budgets count, is in the
+  sign-off record of run 19.
+- Global-route estimates still misjudge the channel wires to the gates by a
+  few picoseconds, which the post-route stage takes back.
 - Sign-off of these layouts is runs 18 and 19.
