@@ -114,14 +114,23 @@ Arrivals of release 1.2, flat on run 17's extracted parasitics
 =====================================  =====  =====  =====
 figure                                 SS     FF     limit
 =====================================  =====  =====  =====
-insertion, every ``clk`` sink          405.2  258.5  650
-skew across both levels                54.3   35.3   120
-skew in an engine, SRAMs included      22.7   18.5   60
-worst SRAM pin from its level's mean   4.1    3.4    5
+insertion, every ``clk`` sink          391.0  257.7  650
+skew across both levels                50.7   43.3   120
+skew in an engine, SRAMs included      23.2   16.8   60
+worst engine SRAM pin from the mean    2.9    2.1    5
+worst top SRAM pin from the mean       3.9    5.3    5
 =====================================  =====  =====  =====
 
-The enable of every SRAM gate comes straight from its flop and keeps +251.2 ps
-(engine) and +435.4 ps (top) of setup to the gate at SS. The gates' test
+The top's worst pins are the left-halo store's read and write clocks, which
+pass a copy of the distributor's clock gate and miss the flow's 5 ps rule by
+0.3 ps at FF. They are listed as open (``sram_clock_balance``), with the three
+attempts that brought them from 14 ps (``runs/r17_sram_clock_gates.rst``).
+At the top a pin that lands late on global routes has its tap moved one level
+up the tree there, because the post-route stage can slow a pin down but not
+bring it forward, and the clock trunks are held to M5 to M7.
+
+The enable of every SRAM gate comes straight from its flop and keeps +262.6 ps
+(engine) and +382.5 ps (top) of setup to the gate at SS. The gates' test
 enable is ``scan_en``, so in ``shift`` every macro is clocked in every cycle,
 as in release 1.1.
 

@@ -78,20 +78,19 @@ chip tree must budget its hold against these arrivals.
 Release 1.2
 -----------
 
-The gated SRAM pins land within 4.1 ps of their level's flop mean at SS and
-3.4 ps at FF (run 17), so the macro inputs need no more hold delay than in
-1.1. Hold is closed by the same three steps. Figures of run 17, from the stage
-records and ``make check-hold-slvt``:
+The gated SRAM pins of the engines land within 2.9 ps of their level's flop
+mean at SS and 2.1 ps at FF, and the top's within 3.9 ps and 5.3 ps (run 17),
+so the macro inputs need no more hold delay than in 1.1. Hold is closed by the
+same three steps. Figures of run 17, from the stage records and
+``make check-hold-slvt``:
 
 ==============  ========================  ========================  ==========
 level           functional                scan shift                in all
 ==============  ========================  ========================  ==========
-``nlf_engine``  1,736 cells, 145.0 um2    787 cells, 60.0 um2       3.54%
-``nlf_top``     2,501 cells, 203.7 um2    2,403 cells, 194.5 um2    4.56%
+``nlf_engine``  1,548 cells, 133.4 um2    820 cells, 64.4 um2       3.41%
+``nlf_top``     1,615 cells, 135.2 um2    2,041 cells, 162.2 um2    3.37%
 ==============  ========================  ========================  ==========
 
-Worst hold slack at FF is +8.5 ps in the engine, +8.3 ps at the top and
-+8.2 ps flat, in both modes. The flat engine border keeps at least +31.8 ps in
-``func`` and +26.8 ps in ``shift`` at FF, above the 20 ps budgets. The top's
-functional hold buffers doubled against 1.1 while its share stays under the
-plan's 5%; the cause was not traced.
+Worst hold slack at FF is +9.6 ps in the engine, +8.5 ps at the top and
++8.5 ps flat, in both modes. The flat engine border keeps at least +36.4 ps
+at FF in ``func`` and +27.4 ps in ``shift``, above the 20 ps budgets.
