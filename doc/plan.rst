@@ -427,9 +427,10 @@ levels                     7 to 8 stages to a flop, 6 to 7 to an SRAM  11 to 13 
                                                                        macro pin
 clock-gate copies          one SLVT ``ICGx1`` copy for each 400 flops  the same, and a copy of its own for a leaf
                            of a gate, placed among its flops           that stays late behind a gate
-SRAM sinks                 the ten macros' ``clk`` pins, on leaves of  the nine clock pins of the eight macros
-                           their own, evened by the ECO                (the register file has ``rclk`` and
-                                                                       ``wclk``), on leaves of their own
+SRAM sinks                 the ten macros' ``clk`` pins, each behind   the nine clock pins of the eight macros
+                           its own gate and driver, tapped and sized   (the register file has ``rclk`` and
+                           by the flow's clock scripts (release 1.2)   ``wclk``); the four weight macros behind
+                                                                       gates of their own as in the engine
 engine sinks               none                                        each engine pin is padded so that the middle
                                                                        of the engine view's insertion range
                                                                        (``min_clock_tree_path`` to
@@ -490,9 +491,11 @@ keep their clocks.
 - A macro keeps its read data while its clock is stopped, as it does with its
   chip enable low, so nothing downstream changes.
 - The macro's clock pin, not the gate, is the balanced sink of the tree. Each
-  gate stands beside its macro and hangs from a tree node one gate-plus-buffer
-  delay ahead of the flops' mean arrival, and the gate drives the pin through a
-  clock buffer sized for the pin's 25 fF.
+  gate is a large gate cell that drives the pin's 25 fF itself, beside the
+  macro, fed by a driver buffer at the mouth of the macro channel. The driver
+  hangs from the tree node that lands the pin on the flops' mean arrival at SS
+  and FF, one gate-plus-driver delay ahead of the flops, and the post-route
+  stage stops the flow when a pin ends more than 5 ps from that mean.
 
 Floorplan
 ---------
