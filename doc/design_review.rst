@@ -171,10 +171,10 @@ clock gate and the SRAMs. Findings D1 to D6 name the check that covers each.
 ====  ========  ============================================  ============================================  ============================================
 id    severity  failing case                                  fix                                           covered by
 ====  ========  ============================================  ============================================  ============================================
-D1    serious   The kit's smallest clock gate cannot drive    Each gate drives one clock buffer sized for   sign-off's ``clocks`` and ``electrical`` at
-                an SRAM clock pin. The macro's ``clk`` is a   the pin, or is a larger gate cell, placed     both levels; clock slew of every SRAM pin at
-                25 fF load, and from an x1 gate the slew is   beside its macro. The gated SRAM pins are in  SS, TT and FF in the clock arrival table
-                about 220 ps at TT and 250 to 360 ps at SS,   the slew and arrival checks at every corner.
+D1    serious   The kit's smallest clock gate cannot drive    Each gate is a large gate cell (``ICGx5`` to  sign-off's ``clocks`` and ``electrical`` at
+                an SRAM clock pin. The macro's ``clk`` is a   ``ICGx8DC``) that drives the pin itself,      both levels; the post-route stage's clock
+                25 fF load, and from an x1 gate the slew is   placed beside its macro, and its size is      table, with the slew of every SRAM pin at SS
+                about 220 ps at TT and 250 to 360 ps at SS,   chosen with a 45 ps slew aim at SS.           (run 17)
                 with up to 180 ps of delay, against a 60 ps
                 slew bar and a macro table that ends at 227
                 ps.
