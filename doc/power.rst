@@ -120,7 +120,7 @@ level           1.1      1.2       goal  1.2 measured
                 (mW)     estimate  (mW)
                          (mW)
 ==============  =======  ========  ====  ============
-``nlf_engine``  71.16    37.21     42    not run
+``nlf_engine``  71.16    37.21     42    36.73
 ``nlf_top``     337.22   190.37    210   not run
 ==============  =======  ========  ====  ============
 
@@ -128,8 +128,9 @@ The plan expects about 38 mW an engine and about 195 mW in all. The estimate
 leaves 4.8 mW of the engine's goal and 19.6 mW of the top's for what it does
 not count.
 
-Release 1.2 has not been signed off yet, so the measured column reads "not
-run". Once both levels are signed off, ``make power-tables`` with
+The engine's measured figure is sign-off run 18's. The top's sign-off (run
+19) was stopped before it wrote its power figure, so the top's column reads
+"not run". Once the top is signed off, ``make power-tables`` with
 ``POWER_ENGINE_GATED`` and ``POWER_TOP_GATED`` set to the 1.2 runs fills the
 "gated, measured" column of both generated tables. It sums the clock-pin power
 of the same macro instances, counts the clock gates found under each SRAM

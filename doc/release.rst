@@ -22,8 +22,71 @@ Release 1.2 is a new build of both levels from ``rtl/`` by the flow, not an
 ECO. Release 1.1's change is folded into ``rtl/``, ``model/`` and ``tb/``, and
 what served 1.1 alone (the ECO stage and its make targets, the sign-off
 configuration ``nlf_top_eco``, the ECO checks, the 1.0 engine digests and the
-patches in ``eco/``) is no longer on ``main``. The 1.2 section of this note is
-filled in as its runs are made.
+patches in ``eco/``) is no longer on ``main``. Each engine SRAM and each weight
+macro is clocked through a gate of its own, only in the cycles of its chip
+enable (Izoard-NLF specification, section SRAM clock gating). The layouts are
+those of run 17, with the pins and outline of release 1.1.
+
+Sign-off
+~~~~~~~~
+
+==============  ================================  ======  ====================================
+level           verdict                           run     record
+==============  ================================  ======  ====================================
+``nlf_engine``  SIGNOFF PASS, 28 checks           18      ``runs/r18_engine_signoff.rst``
+``nlf_top``     not signed off: ``rtl`` failed    19      ``runs/r19_top_signoff.rst``
+==============  ================================  ======  ====================================
+
+The top's sign-off (run 19) passed 24 checks and failed ``rtl``, which finds
+the clock inputs of the line-store and left-halo macros different from the RTL
+(``runs/r19_top_signoff.rst``); it was stopped before ``drc``, ``mutants``,
+``goals`` and ``record``. Release 1.2 is therefore not signed off, and
+``signoff run --release`` was not run.
+
+Figures
+~~~~~~~
+
+====================================  =====================  =====================  ======
+figure                                1.1                    1.2                    run
+====================================  =====================  =====================  ======
+power on the workload, engine         71.2 mW                36.7 mW (goal 42)      18
+power on the workload, top in all     337.2 mW               not measured           19
+setup slack at SS, engine / top       +12.2 / +56.2 ps       +14.3 / passed         18, 19
+hold slack, engine / top              +9.2 / +8.8 ps         +9.5 / passed          18, 19
+flat setup at SS / hold at FF         +9.9 / +9.0 ps         +10.5 / +8.5 ps        17
+clock insertion, SS / FF              408.6 / 260.5 ps       391.0 / 257.7 ps       17
+skew across both levels, SS / FF      55.9 / 38.4 ps         50.7 / 43.3 ps         17
+skew in an engine, SS / FF            19.9 / 12.7 ps         23.2 / 16.8 ps         17
+hold buffers, engine / top            3.5% / 3.08%           3.41% / 3.37%          17
+SLVT cells, engine / top              12.2% / 7.46%          14.82% / 7.87%         17
+static drop, engine share             0.33% (VSS)            0.33% (VDD)            18
+static drop, top share                1.54%                  passed                 19
+block period and latency x columns    387,560 / 1,083,368    the same               bench
+====================================  =====================  =====================  ======
+
+The pin tables of both levels (``doc/pins_top.rst``, ``doc/pins_engine.rst``)
+are those of 1.1, and the engine's die is 1.1's.
+
+Builds from a clean clone
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A run of the test command on a clean clone of commit ``60b2d74``, with an empty
+home, rebuilt the engine to the same DEF and netlist as run 17, byte for byte.
+The same run rebuilt the top to the same DEF and netlist as run 17 and passed every step in about 52 minutes. A whole ``make signoff`` from a clean clone was not run for 1.2.
+
+Open items
+~~~~~~~~~~
+
+- The left-halo store's read and write clock pins end 5.3 and 5.2 ps after
+  the top's flop mean at FF, against the flow's 5 ps rule (``tb/pending``,
+  ``sram_clock_balance``; ``runs/r17_sram_clock_gates.rst``).
+- The top's clock insertion came out 17.6 ps shorter at SS than in 1.1
+  (391.0 against 408.6 ps), and the plan asked for it to stay. The mean arrival at the port registers was not read from a finished sign-off run.
+- The check of the gated SRAMs runs in the second bench, which does not count
+  at a release, and it does not see an enable widened while a block is in
+  flight (engine mutant 9 survives).
+- The open items of releases 1.1 and 1.0 below stand, but for the
+  ``queue_off[1]`` mutant, now proved equivalent.
 
 Release 1.1
 -----------

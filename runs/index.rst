@@ -24,6 +24,10 @@ run    level and stage           setup WNS   TNS        hold    GR       DRC    
 14     top 1.1, ECO on run 11    +44.5       0          +9.0    --       0         55222  9052
 15     top 1.1, checks, flat     +9.9        0          +9.0    --       --        55222  8727
 16     top 1.1, sign-off         +56.2       0          +8.8    --       0         55222  8727
+17     engine 1.2, route, ECO    +10.5       0          +9.6    none     0         37648  5873
+17     top 1.2, route, ECO       +68.1       0          +8.3    none     0         55355  9142
+18     engine 1.2, sign-off      +14.3       0          +9.5    --       0         37648  5803
+19     top 1.2, sign-off         passed      --         passed  --       --        55355  --
 =====  ========================  ==========  =========  ======  =======  ========  =====  ================
 
 Hold is the worst of SS and FF. Sign-off rows take their figures from the
@@ -32,7 +36,8 @@ overflow counts edges over their real capacity; the router also reports edges
 over the adjusted capacity, which still have free tracks. Run 10 rebuilt only
 the power grid of run 8's routed top, for the static drop. Runs 14 to 16 are
 release 1.1: run 14 is the ECO stage on run 11's routed top, and run 15 gives
-flat timing over both levels.
+flat timing over both levels. Runs 17 to 19 are release 1.2, a new build of
+both levels with gated SRAM clocks.
 
 Records
 -------
@@ -56,4 +61,7 @@ run  record                                      decided
 14   ``r14_top_eco.rst``                         ECO repaired on extracted wires, port band
 15   ``r15_top_eco_checks.rst``                  1.1 top meets the 1.0 targets
 16   ``r16_top_eco_signoff.rst``                 1.1 top signed off
+17   ``r17_sram_clock_gates.rst``                SRAM gate cells and taps, pins frozen at 1.1
+18   ``r18_engine_signoff.rst``                  1.2 engine signed off at 36.7 mW
+19   ``r19_top_signoff.rst``                     1.2 top not signed off: ``rtl`` fails
 ===  ==========================================  ==================================

@@ -7,9 +7,11 @@ engines, chooses one of nine filter candidates by rate and distortion, and sends
 the filtered block east. It is built on ASAP7 at 1.35 GHz, with 48 SRAMs, as a
 top (`nlf_top`) and four copies of one engine (`nlf_engine`).
 
-Release 1.1 is current. It adds a per-block filter-off (west bit 95 `off`,
-enabled by `off_enable` in the ring register CONTROL) as an ECO on the routed
-1.0 top, with the engine unchanged (`doc/eco.rst`, `doc/release.rst`).
+Release 1.2 is current. It clocks each engine SRAM and each weight macro only
+in the cycles of its chip enable, through a clock gate of its own, with the
+function, pins and outline of release 1.1 (`doc/power.rst`, `doc/release.rst`).
+Release 1.1 added a per-block filter-off (west bit 95 `off`, enabled by
+`off_enable` in the ring register CONTROL), and is now part of the sources.
 
 ![Routed top](doc/layout_top.png)
 
@@ -19,26 +21,54 @@ enabled by `off_enable` in the ring register CONTROL) as an ECO on the routed
 
 | release | level | sign-off | run | layout |
 |---|---|---|---|---|
+| 1.2 | `nlf_engine` | SIGNOFF PASS, 28 checks | run 18 | run 17, flow at `202cf08` |
+| 1.2 | `nlf_top` | not signed off: run 19 failed `rtl` and was stopped before `drc`, `mutants`, `goals` and `record` | run 19 | run 17 |
 | 1.1 | `nlf_top_eco` | SIGNOFF PASS, 30 checks | run 16 on run 14's layout | ECO of run 11's top |
 | 1.0 and 1.1 | `nlf_engine` | SIGNOFF PASS, 28 checks | run 12 on run 9's layout | flow at `e5550d1` |
 | 1.0 | `nlf_top` | SIGNOFF PASS, 29 checks | run 13 on run 11's layout | flow at `e5550d1` |
 
 The sign-off command of this machine (`signoff`) is the project's sign-off, and
-only its SIGNOFF PASS counts. `signoff/pending` is empty. Release 1.0 is
-commit `2c4f38c`; both releases are described in `doc/release.rst`. The
-engine's layout and views keep the digests of the 1.0 build
-(`make engine-unchanged`), so its sign-off serves both releases.
+only its SIGNOFF PASS counts. The open list is `tb/pending`, and it holds one
+row (`sram_clock_balance`, below). Release 1.0 is commit `2c4f38c` and
+release 1.1 is commit `3c24ea3`; how each is rebuilt is in `doc/release.rst`.
 
 RTL freeze: the RTL in `rtl/` was frozen at commit `a8b0225`. One change
 followed, from the design review of the routed design (finding T1 in
 `doc/design_review.rst`): the schedule token lost its six spare bits at commit
-`0a53bfe`. Run 9 and run 11 are the first builds of both levels after it.
+`0a53bfe`. Release 1.1 added the filter-off and release 1.2 the SRAM clock
+gates (`doc/design_review.rst`, sections on each release).
 
 ## Figures
 
 Each figure names the run that made it; `runs/index.rst` lists the runs and
-their records. Every layout figure comes from the flow at commit `e5550d1`, and
-every figure through an SRAM rests on its typical-only view and is an estimate.
+their records. Every figure through an SRAM rests on its typical-only view
+and is an estimate.
+
+### Release 1.2
+
+Layouts of run 17 (flow at `202cf08`, 8 threads), sign-off runs 18 and 19 (19 unfinished).
+
+| target | limit | 1.1 | 1.2 | run |
+|---|---|---|---|---|
+| power on the workload, engine | 42 mW (goal) | 71.2 mW | 36.7 mW | 12, 18 |
+| power on the workload, top with its engines | 210 mW (goal) | 337.2 mW | not measured: run 19 was stopped before its goals | 16 |
+| core clock, setup at SS | 740.7 ps | engine +12.2 ps, top +56.2 ps (sign-off) | engine +14.3 ps, top +68.1 ps (flow; sign-off `slack` passed in run 19), flat +10.5 ps | 12, 16, 18, 17, 19 |
+| hold at FF | 0 | engine +9.2 ps, top +8.8 ps (sign-off) | engine +9.5 ps, top +8.3 ps (flow; sign-off `slack` passed in run 19), flat +8.5 ps | 12, 16, 18, 17, 19 |
+| SRAM clock pins from their level's flop mean | 5 ps (the flow's rule) | within 5 ps | engine within 2.9 ps; top within 3.9 ps at SS, the left-halo store's two pins 5.3 ps at FF (open) | 17 |
+| clock insertion at SS and FF | 650 ps | 408.6 and 260.5 ps | 391.0 and 257.7 ps | 17, `make analysis` |
+| skew in an engine, SRAMs included, at SS | 60 ps (plan 40) | 19.9 ps | 23.2 ps | 17 |
+| skew over both levels at SS | 120 ps (plan 90) | 55.9 ps | 50.7 ps | 17 |
+| hold buffers, engine and top | 7% of cell area (plan 5%) | 3.5% and 3.08% | 3.41% and 3.37% | 17 |
+| SLVT cells, engine and top | 32% | 12.2% and 7.46% | 14.82% and 7.87% | 17 |
+| IR drop, engine and top shares | 0.5% and 2.5% | 0.33% and 1.54% | 0.33%; top within its share (`ir` passed in run 19) | 18, 19 |
+| block period and latency x columns | 704,000 and 2,112,000 | 387,560 and 1,083,368 | the same | bench `workload` |
+| mutants, all and control | 85%, 70% | engine 96.7%, 75%; top 96.7%, 90.0% | engine 96.7%, 75.0%; top 96.7%, 90.0% | 18, CI run on `60b2d74` |
+| pins and outline | those of 1.1 | | equal (`doc/pins_*.rst` unchanged) | 17 |
+| equivalence | | | routed engine and top equal to their RTL (equivalence checker, CI run on `60b2d74`; sign-off `equiv` at both levels) | 17, 18, 19 |
+
+### Release 1.0
+
+Layouts of runs 9 and 11, flow at commit `e5550d1`.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -68,7 +98,7 @@ every figure through an SRAM rests on its typical-only view and is an estimate.
 
 The 1.1 top is measured on the ECO database of run 14, made by the ECO stage
 at commit `c393d29` and rebuilt to the same files from a clean clone of
-`752d419`. The engine's figures above stand for both releases.
+`752d419`. The 1.0 engine's figures stand for both releases.
 
 | target | limit | 1.0 top | 1.1 top | run |
 |---|---|---|---|---|
@@ -85,14 +115,14 @@ at commit `c393d29` and rebuilt to the same files from a clean clone of
 | start cells moved, removed or resized | 0 (goal) | | 0 | 16 |
 | nets routed again | 400 (goal) | | 313 | 16 |
 | mutants, all and control | 85%, 70% | 96.7%, 95% | 96.7%, 90.0% | 13, 16 |
-| equivalence | | routed top equal to the RTL | ECO netlist equal to the patched RTL | 16, `make eco-eq` |
+| equivalence | | routed top equal to the RTL | ECO netlist equal to the patched RTL | 16 |
 
 ### Cell count
 
 The specification estimated 62,000 cells an engine and 30,000 at the top,
-about 280,000 in all. Synthesis gives 33,621 cells an engine and 39,388 at the
-top (173,872 in all), and the routed levels hold 38,238 and 55,098 cells
-(runs 9 and 11). The engine comes out at about half the estimate at the same
+about 280,000 in all. In release 1.2 synthesis gives 32,992 cells an engine
+and 39,411 at the top, and the routed levels hold 37,648 and 55,355 cells
+(run 17). The engine comes out at about half the estimate at the same
 eight MAC columns (run 1 gives the breakdown). More columns would bring it
 closer, but MAC_COLUMNS = 8 is the nearest width to the estimate that the
 memory plan allows: two 64 x 256 weight macros give 512 bits a cycle, which is
@@ -102,20 +132,39 @@ and which the bench runs in CI.
 
 ## Open items
 
-- None of the release bars is open: `signoff run --release` gives SIGNOFF PASS at the engine (29 checks), at the 1.0 top (30 checks) and at the 1.1 top `nlf_top_eco` (31 checks), each comparing its record (`doc/release.rst`). The items below stay as limits of the releases.
+- Release 1.2: the top is not signed off. Its sign-off (run 19) passed 24
+  checks, among them `slack`, `clocks`, `electrical`, `equiv`, `power` and
+  `ir`, then failed `rtl`: the clock inputs of the three line-store macros and
+  the left-halo store's `rclk` and `wclk` differ from the RTL, and 11 of the
+  ring node's `ring_out_data` registers are undecided. These are the pins whose
+  clock leaves the global-route stage moved up a level behind the same copy of
+  the distributor's clock gate, sizing that gate copy. The equivalence checker
+  proves the routed top equal to the RTL (CI run on `60b2d74`). The cause was
+  not traced, and the run was stopped before `drc`, `mutants`, `goals` and
+  `record`, so the top's power goal (210 mW) is not yet measured.
+- Release 1.2: the left-halo store's read and write clock pins end 5.3 and
+  5.2 ps after the top's flop mean at FF, against the flow's 5 ps rule
+  (`tb/pending`, key `sram_clock_balance`). The store is clocked through a
+  copy of the distributor's clock gate, which tracks the corners apart from the
+  buffer tree. Three attempts in run 17 (clock trunks on M5 to M7, its leaf
+  moved up a level on global routes, that leaf and the gate copy sized to aim
+  early) brought it from 14 ps to 5.3 ps. Sign-off's own clock checks pass.
+- Release 1.2: the check of the gated SRAMs runs in the second bench, since
+  sign-off keeps the design bench to the ports, so it does not count at a
+  release. An enable that is widened while a block is in flight is not seen
+  by it (engine mutant 9 survives), and the enables were compared with
+  release 1.1 access by access once, outside the project (Izoard-NLF
+  verification, section Release 1.2).
 - Surviving mutants (Izoard-NLF verification, section Mutants that survive).
   The lost reset of an engine's `ctl_valid` or `results_valid` cannot show at
-  any port under a legal reset, which flushes the pipeline. The deterministic
-  reset from a busy state is the `decisions` run, which resets in mid-block
-  with all seven pipeline valids set and checks every port after; no run of
-  its own was added, and these mutants survive. The bias beat's `part` stuck at
-  0 is caught by the four-column CI run only, since sign-off builds its mutants
-  at eight columns. Bit 0 of the QP plane's sum row is an equivalent mutant,
-  proved over all 4,194,304 plane inputs by `scripts/qp_plane_proof.py`.
+  any port under a legal reset, which flushes the pipeline. The bias beat's
+  `part` stuck at 0 is caught by the four-column CI run only, since sign-off
+  builds its mutants at eight columns. Bit 0 of the QP plane's sum row and the
+  inverted reset of `queue_off[1]` are equivalent mutants, proved by
+  `scripts/qp_plane_proof.py` and `scripts/queue_off_proof.py`.
 - The quiet-core checks of the clock-gate and SRAM enables run in a second
   bench on the RTL only, so they do not count at a release.
-- Sign-off's DRC samples the die: 47 of the engine's 231 windows and 350 of
-  the top's 1,749 on each run.
+- Sign-off's DRC samples the die on each run.
 - Equivalence of the routed top rests on the clock-gate copies powering up
   alike, which is not proved before the first reset (`doc/checks.rst`).
 - The engine's timing views are written from the functional constraints only,
@@ -124,14 +173,9 @@ and which the bench runs in CI.
   corner.
 - The engine has no bench of its own; its sign-off runs the top bench
   through `u_engine0` to `u_engine3`.
-- Release 1.1: the mutant that inverts the reset of `queue_off[1]` survives,
-  since slot 1 of the ready queue is never filled under the schedule. The
-  bench's window cases run in zero-delay simulation, so a block at c2 always
-  sees the new value, and sets or ring resets at c1 and c2 are not run
-  (Izoard-NLF verification, section Release 1.1). The bench of all eleven runs
-  takes 22 s on a quiet machine and up to 36 s under load, against 40 s.
-- Release 1.1: the top's own worst setup path is now the ECO's copy of the
-  ready decode (+44.5 ps in the flow, run 14), where 1.0 had +74.5 ps.
+- Release 1.1: the bench's window cases run in zero-delay simulation, so a
+  block at c2 always sees the new value, and sets or ring resets at c1 and c2
+  are not run (Izoard-NLF verification, section Release 1.1).
 
 ## Layout of the repository
 
@@ -155,34 +199,27 @@ The flow needs the kit's flow scripts in `$FLOW_HOME`, the tools listed in
 sign-off.
 
     make route-engine gds-engine views-engine  # the engine to GDS and its views
-    make route-top gds-top                     # the 1.0 top to GDS
-    make eco-top                               # the 1.1 top: the ECO on the routed 1.0 top
-    make signoff                               # both releases, sign-off at each level, own checks
+    make route-top gds-top                     # the top to GDS
+    make signoff                               # both levels, sign-off at each level, own checks
     make handoff                               # the views the chip takes (doc/handoff.rst)
-    make analysis                              # flat timing and the clock arrival table (1.0)
-    make eco-checks                            # the same checks on the 1.1 top
+    make analysis                              # flat timing and the clock arrival table
+    make power-tables                          # power by group (doc/power.rst)
     .ci/run                                    # the test command
 
-Release 1.0 is the engine and `nlf_top` as built from `rtl/` by the first two
-lines; `git checkout 2c4f38c` gives its tree as released. Release 1.1 adds
-`make eco-top`, which applies the patches in `eco/` to a copy of the sources in
-`build/eco/src`, synthesizes it and edits the routed 1.0 top
-(`doc/eco.rst`). The 1.1 hand-off views go to `build/handoff_1v1`.
+Synthesis and layout run at a pinned 8 threads (`FLOW_THREADS`), since they
+repeat exactly only at a fixed count. Releases 1.0 and 1.1 are rebuilt from
+their commits (`doc/release.rst`).
 
 The flow's stages are synthesis, floorplan, placement, clock tree, global
-route, detailed route, a post-route ECO (SRAM clock buffers and hold on
+route, detailed route, a post-route ECO (SRAM clock cells and hold on
 extracted wires) and the final extraction. Each stage saves its database and
 reruns only when the content of its inputs changes.
 
-The test command covers both releases. For 1.0 it runs the model's
-self-test, sign-off's lock, design, bench, mutants and coverage checks at both
-levels, the whole design at four MAC columns, the flow at full size through
-detailed routing, sign-off's early checks on each placed level, a gate on each
-routed level (slack, router violations, unrouted nets, floating supply pins,
-illegal macros), equivalence of each level's last netlist with its RTL, the
-floorplan check and the project's own checks. For 1.1 it runs the patched
-model's tests and cases, the four-state run of the patched sources, sign-off's
-lock, design, bench and mutants checks on `nlf_top_eco`, the ECO through
-detailed routing with the same gate, the engine digests of 1.0 and the
-equivalence of the ECO netlist with the patched RTL. A project check named in
-`signoff/pending` stays open there instead of failing.
+The test command runs the model's self-test and cases, the proofs of the two
+equivalent mutants, sign-off's lock, design, bench, mutants and coverage
+checks at both levels, the whole design at four MAC columns, the flow at full
+size through detailed routing, sign-off's early checks on each placed level, a
+gate on each routed level (slack, router violations, unrouted nets, floating
+supply pins, illegal macros), equivalence of each level's last netlist with
+its RTL, the floorplan check and the project's own checks. A project check
+named in `tb/pending` stays open there instead of failing.
