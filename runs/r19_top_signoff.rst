@@ -22,8 +22,9 @@ The five macro inputs are exactly the clock pins whose leaves the global-route
 stage moved one level up, behind the same copy of the distributor's clock
 gate, while it sized that gate copy (run 17). The equivalence checker proves
 the routed top equal to the RTL (CI run on ``60b2d74``, ``make eq-top``), so
-the clocks reach the same gate. What the ``rtl`` check reads differently, and
-whether the ring node's undecided registers follow from it, was not traced.
+the clocks reach the same gate. The check's own list of points gives the five
+pins as ``unmatched macros``. What keeps it from pairing them, and whether the
+ring node's undecided registers follow from it, was not traced.
 
 Not checked
 -----------
