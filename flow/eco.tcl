@@ -202,103 +202,318 @@ foreach pin $sram_pins {
     [late_arrival $pin func_slow] $fast_was [late_arrival $pin func_fast] $action]
 }
 
-# HOLD
-# Every scene is repaired on the extracted wires, with the level's margin.
-# Ends that the repair leaves get a buffer at the pin.
-repair_timing -hold -hold_margin $hold_margin
-for {set round 0} {$round < 3} {incr round} {
-  set ends {}
-  foreach scene $scenes {
-    foreach path [find_timing_paths -path_delay min -scenes $scene -group_path_count 10000 -endpoint_path_count 1 -slack_max 0] {
-      dict set ends [get_full_name [get_property $path endpoint]] [get_property $path endpoint]
+# SHARED BRANCHES
+# SRAM pins that share a branch behind a register gate of the RTL (at the
+# top, the line-store and left-halo macros behind copies of the
+# distributor's gate) move together when any cell of the branch is sized, so
+# sizing each pin's own buffer alone can leave one of them outside the
+# tolerance. A pin still outside it has its branch sized as a whole: the
+# gate, in the plain gate cells (a copy sized to a DC gate was left
+# unmatched by sign-off's comparison with the RTL, run 19), and every buffer
+# between the gate and the branch's SRAM pins, each in turn taking the master
+# that brings the worst pin of the branch nearest the flops' mean, within the
+# slew aim at every load of the branch and without shortening the SRAMs' read
+# paths below their setup. With outline false only threshold voltages
+# change, so no wire moves.
+set plain_gate_sizes {}
+foreach cell {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5} {
+  foreach flavour {R L SL} { lappend plain_gate_sizes [[ord::get_db] findMaster ${cell}_ASAP7_75t_$flavour] }
+}
+
+proc sram_gate {inst} {
+  foreach gated $::gates { if {[lindex $gated 0] eq $inst} { return 1 } }
+  return 0
+}
+
+# {gate buffers pins}: the register gate above an SRAM pin, within four
+# buffers of it, the buffers below the gate on the way to SRAM pins, and
+# those SRAM pins; empty where no such gate stands
+proc branch_of {pin} {
+  set iterm [sta::sta_to_db_pin $pin]
+  set gate ""
+  for {set level 0} {$level < 5} {incr level} {
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} { return {} }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      if {![sram_gate $inst]} { set gate $inst }
+      break
+    }
+    if {![string match BUF* $master]} { return {} }
+    set iterm [$inst findITerm A]
+  }
+  if {$gate eq ""} { return {} }
+  set buffers {}
+  set pins {}
+  set stack [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $stack]} {
+    set net [lindex $stack end]
+    set stack [lrange $stack 0 end-1]
+    foreach load [input_loads $net] {
+      set inst [$load getInst]
+      set master [[$inst getMaster] getName]
+      if {$master in $::sram_masters} {
+        lappend pins [sta::db_to_sta_pin $load]
+      } elseif {[string match BUF* $master]} {
+        lappend buffers $inst
+        lappend stack [[$inst findITerm Y] getNet]
+      }
     }
   }
-  if {[dict size $ends] == 0} break
-  dict for {name pin} $ends {
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $pin] \
-      -buffer_name hold_eco_$eco_count -net_name hold_eco_net_$eco_count
-    incr eco_count
+  set on_way {}
+  foreach inst $buffers {
+    set net [[$inst findITerm Y] getNet]
+    set reaches 0
+    set stack [list $net]
+    while {[llength $stack] && !$reaches} {
+      set net [lindex $stack end]
+      set stack [lrange $stack 0 end-1]
+      foreach load [input_loads $net] {
+        set master [[[$load getInst] getMaster] getName]
+        if {$master in $::sram_masters} { set reaches 1 }
+        if {[string match BUF* $master]} { lappend stack [[[$load getInst] findITerm Y] getNet] }
+      }
+    }
+    if {$reaches} { lappend on_way $inst }
   }
-}
-if {[worst_slack -max -scene func_slow] < $setup_margin} {
-  repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
+  list $gate $on_way $pins
 }
 
-# PLACEMENT
-# Only new and resized cells may move. The rest stay locked for the
-# legalizer and are placed again as they were. A cell that changed its
-# threshold voltage alone keeps its outline and pins, so it stays too, and its
-# nets keep their wires.
+proc branch_miss {pins} {
+  tcl::mathfunc::max {*}[lmap pin $pins { pin_miss $pin }]
+}
+
+# Loads of the branch's cells, each with the slew it may take: the aim at
+# an SRAM pin, and elsewhere (a gate's clock pin too) the aim or the slew it
+# had before, whichever is larger
+proc branch_loads {cells} {
+  set loads {}
+  foreach inst $cells {
+    set gate [string match ICG* [[$inst getMaster] getName]]
+    if {$gate} {
+      set pin [sta::db_to_sta_pin [$inst findITerm CLK]]
+      lappend loads [list $pin [expr {max($::sram_clock_slew, [get_property $pin slew_max_rise])}]]
+    }
+    foreach load [input_loads [[$inst findITerm [expr {$gate ? "GCLK" : "Y"}]] getNet]] {
+      set pin [sta::db_to_sta_pin $load]
+      if {[[[$load getInst] getMaster] getName] in $::sram_masters} {
+        lappend loads [list $pin $::sram_clock_slew]
+      } else {
+        lappend loads [list $pin [expr {max($::sram_clock_slew, [get_property $pin slew_max_rise])}]]
+      }
+    }
+  }
+  return $loads
+}
+
+proc branch_slews_ok {loads} {
+  foreach load $loads {
+    lassign $load pin limit
+    if {[get_property $pin slew_max_rise] > $limit} { return 0 }
+  }
+  return 1
+}
+
+proc branch_launch_slack {pins} {
+  tcl::mathfunc::min {*}[lmap pin $pins { launch_slack $pin }]
+}
+
+proc size_branch {gate buffers pins outline} {
+  set cells [concat [list $gate] $buffers]
+  set held [lmap inst $cells { $inst isDoNotTouch }]
+  foreach inst $cells { $inst setDoNotTouch 0 }
+  set floor [expr {min(0.0, [branch_launch_slack $pins])}]
+  # A gate copy that came in as another cell takes the plain gate cell that
+  # serves its pins best, whatever the miss, within the slew aim at its own
+  # loads.
+  if {$outline && [$gate getMaster] ni $::plain_gate_sizes} {
+    set best [list 1e9 ""]
+    set out [lmap load [input_loads [[$gate findITerm GCLK] getNet]] { list [sta::db_to_sta_pin $load] $::sram_clock_slew }]
+    foreach master $::plain_gate_sizes {
+      $gate swapMaster $master
+      set trial [branch_miss $pins]
+      if {$trial < [lindex $best 0] && [branch_slews_ok $out]} { set best [list $trial $master] }
+    }
+    if {[lindex $best 1] eq ""} { error "eco: no plain gate cell for [$gate getName] keeps the slew aim at its loads" }
+    $gate swapMaster [lindex $best 1]
+  }
+  set loads [branch_loads $cells]
+  set miss [branch_miss $pins]
+  foreach round {1 2 3} {
+    set was $miss
+    foreach inst $cells {
+      if {!$outline} {
+        set masters [flavours [$inst getMaster]]
+      } elseif {$inst eq $gate} {
+        set masters $::plain_gate_sizes
+      } else {
+        set masters $::sizes
+      }
+      set best [list $miss [$inst getMaster]]
+      foreach master $masters {
+        $inst swapMaster $master
+        set trial [branch_miss $pins]
+        if {$trial >= [lindex $best 0] - 0.05 || ![branch_slews_ok $loads]} continue
+        if {[branch_launch_slack $pins] >= $floor} { set best [list $trial $master] }
+      }
+      $inst swapMaster [lindex $best 1]
+      set miss [lindex $best 0]
+    }
+    if {$miss >= $was - 0.05} break
+  }
+  foreach inst $cells was $held { $inst setDoNotTouch $was }
+  return $miss
+}
+
+proc size_branches {outline} {
+  set sized {}
+  foreach pin $::sram_pins {
+    if {[pin_miss $pin] <= $::sram_clock_tolerance} continue
+    set branch [branch_of $pin]
+    if {![llength $branch]} continue
+    lassign $branch gate buffers pins
+    if {[dict exists $sized [$gate getName]]} continue
+    set was [branch_miss $pins]
+    set miss [size_branch $gate $buffers $pins $outline]
+    dict set sized [$gate getName] 1
+    puts $::clock_table [format "branch of %s: %d buffers, %d SRAM pins, worst %.1f -> %.1f ps, gate %s" [$gate getName] \
+      [llength $buffers] [llength $pins] $was $miss [[$gate getMaster] getName]]
+  }
+  dict size $sized
+}
+size_branches 1
+
+# A cell that changed its threshold voltage alone keeps its outline.
 proc outline {master_name} { regsub {_(R|L|SL)$} $master_name "" }
 
-set changed {}
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [outline [dict get $before $name]] ne [outline [[$inst getMaster] getName]]} {
-    lappend changed $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# ROUNDS
+# Hold repair, placement, routing and extraction make a round. Routing moves
+# the SRAM pins of a shared branch by a picosecond or two, so if one of them
+# ends outside the tolerance on the new extraction, the branch is sized once
+# more on it and a second round places and routes what changed.
+proc branch_misses {} {
+  set found 0
+  foreach pin $::sram_pins {
+    if {[pin_miss $pin] > $::sram_clock_tolerance && [llength [branch_of $pin]]} { incr found }
   }
+  return $found
 }
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-check_placement -verbose
-puts "eco: [llength $changed] new or resized cells"
 
-# ROUTING
-set touched {}
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    dict set touched [$net getName] $net
+set eco_round 1
+set eco_cells {}
+while 1 {
+  # HOLD
+  # Every scene is repaired on the extracted wires, with the level's margin.
+  # Ends that the repair leaves get a buffer at the pin.
+  repair_timing -hold -hold_margin $hold_margin
+  for {set round 0} {$round < 3} {incr round} {
+    set ends {}
+    foreach scene $scenes {
+      foreach path [find_timing_paths -path_delay min -scenes $scene -group_path_count 10000 -endpoint_path_count 1 -slack_max 0] {
+        dict set ends [get_full_name [get_property $path endpoint]] [get_property $path endpoint]
+      }
+    }
+    if {[dict size $ends] == 0} break
+    dict for {name pin} $ends {
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $pin] \
+        -buffer_name hold_eco_$eco_count -net_name hold_eco_net_$eco_count
+      incr eco_count
+    }
   }
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-puts "eco: [dict size $touched] nets routed again"
-global_route -end_incremental
-detailed_route -output_drc $out_dir/5_3_eco_drc.rpt -top_routing_layer $max_routing_layer \
-  -droute_time_limit $route_time_limit
-filler_placement $filler_cells
-global_connect
-check_placement -verbose
+  if {[worst_slack -max -scene func_slow] < $setup_margin} {
+    repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
+  }
 
-set violations 0
-if {[file exists $out_dir/5_3_eco_drc.rpt]} {
-  set report [open $out_dir/5_3_eco_drc.rpt]
-  set violations [regexp -all -line {^\s*violation type} [read $report]]
-  close $report
-}
+  # PLACEMENT
+  # Only new and resized cells may move. The rest stay locked for the
+  # legalizer and are placed again as they were. A cell that changed its
+  # threshold voltage alone keeps its outline and pins, so it stays too, and its
+  # nets keep their wires.
+  set changed {}
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [outline [dict get $before $name]] ne [outline [[$inst getMaster] getName]]} {
+      lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  check_placement -verbose
+  puts "eco: [llength $changed] new or resized cells"
+  foreach inst $changed { dict set eco_cells [$inst getName] 1 }
 
-source flow/rename_clashes.tcl
-write_db $out_dir/5_3_eco.odb
-write_def $out_dir/5_3_eco.def
+  # ROUTING
+  set touched {}
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      dict set touched [$net getName] $net
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  puts "eco: [dict size $touched] nets routed again"
+  global_route -end_incremental
+  detailed_route -output_drc $out_dir/5_3_eco_drc.rpt -top_routing_layer $max_routing_layer \
+    -droute_time_limit $route_time_limit
+  filler_placement $filler_cells
+  global_connect
+  check_placement -verbose
+
+  set violations 0
+  if {[file exists $out_dir/5_3_eco_drc.rpt]} {
+    set report [open $out_dir/5_3_eco_drc.rpt]
+    set violations [regexp -all -line {^\s*violation type} [read $report]]
+    close $report
+  }
+
+  source flow/rename_clashes.tcl
+  write_db $out_dir/5_3_eco.odb
+  write_def $out_dir/5_3_eco.def
+
+  read_extraction 5_3_eco
+  set target_slow [flop_mean $flop_pins func_slow]
+  set target_fast [flop_mean $flop_pins func_fast]
+  if {$eco_round >= 2 || [branch_misses] == 0} break
+  incr eco_round
+  puts $clock_table [format "round %d: flop mean late arrival %.1f ps SS, %.1f ps FF" $eco_round $target_slow $target_fast]
+  set before {}
+  foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMaster] getName] }
+  remove_fillers
+  global_route -start_incremental
+  size_branches 1
+}
 
 # RESULT ON NEW EXTRACTION
 # An SRAM pin that the new wires moved past the tolerance gets the threshold
-# voltages of its gate and the gate's driver, or of its buffer, chosen again.
+# voltages of its gate and the gate's driver, or of its buffer, chosen again,
+# and then those of its shared branch, if it has one.
 # Their outlines stay, so no wire changes, and the layout is written once
 # more. A pin still outside the tolerance at either corner stops the flow
 # (below).
-read_extraction 5_3_eco
-set target_slow [flop_mean $flop_pins func_slow]
-set target_fast [flop_mean $flop_pins func_fast]
 puts $clock_table [format "flop mean late arrival after: %.1f ps SS, %.1f ps FF" $target_slow $target_fast]
 set misses {}
 set trims 0
+set actions {}
 foreach pin $sram_pins {
-  set action ""
   set driver [own_driver $pin]
   if {[pin_miss $pin] > $sram_clock_tolerance && $driver ne ""} {
     best_size $driver $pin [flavours [$driver getMaster]] [lsearch -all -inline -not -exact [gate_cells $pin] $driver]
-    set action "threshold voltage"
+    dict set actions [get_full_name $pin] "threshold voltage"
     incr trims
   }
+}
+incr trims [size_branches 0]
+foreach pin $sram_pins {
+  set action [expr {[dict exists $actions [get_full_name $pin]] ? [dict get $actions [get_full_name $pin]] : ""}]
   set slow [late_arrival $pin func_slow]
   set fast [late_arrival $pin func_fast]
   puts $clock_table [format "%-60s SS %6.1f  FF %6.1f  off %+5.1f %+5.1f  slew %4.1f  %s" [get_full_name $pin] $slow $fast \
@@ -353,7 +568,7 @@ foreach inst [$block getInsts] {
   dict set split $mode [list [incr count] [expr {$sum + $area}]]
 }
 
-set extra [list eco_cells [llength $changed] router_violations $violations]
+set extra [list eco_cells [dict size $eco_cells] router_violations $violations]
 dict for {mode figures} $split {
   lappend extra hold_${mode}_cells [lindex $figures 0] hold_${mode}_area_um2 [format %.1f [lindex $figures 1]]
 }

@@ -87,9 +87,23 @@ proc pin_late {pin} {
         [late_arrival $pin func_fast] > $::target_fast + $::sram_clock_tolerance}
 }
 
+# A gate above the pin's own cells is a register gate of the RTL or the tree
+# builder's copy of one, and keeps to the plain gate cells. Sign-off's comparison with the RTL, run on run
+# 19's netlist with only that copy's cell changed, matched the copy as an
+# ICGx1 or an ICGx5, and left it and the five SRAM pins behind it unmatched
+# as an ICGx6p67DC.
+set copy_gate_cells {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
+set copy_gates {}
+
 proc cell_masters {inst} {
   regexp {^(BUF|ICG)(x[0-9a-zA-Z]+)_ASAP7_75t_} [[$inst getMaster] getName] -> kind size
-  set names [expr {$kind eq "ICG" ? $::sram_gate_cells : [lmap size {3 4 4f 5 6f 8 10 12 12f 16f} { string cat BUFx $size }]}]
+  if {$inst in $::copy_gates} {
+    set names $::copy_gate_cells
+  } elseif {$kind eq "ICG"} {
+    set names $::sram_gate_cells
+  } else {
+    set names [lmap size {3 4 4f 5 6f 8 10 12 12f 16f} { string cat BUFx $size }]
+  }
   set found {}
   foreach name $names {
     foreach flavour {R L SL} { lappend found [[ord::get_db] findMaster ${name}_ASAP7_75t_$flavour] }
@@ -156,6 +170,7 @@ foreach pin $sram_pins {
     set above [$above getInst]
     if {[string match ICG* [[$above getMaster] getName]]} {
       lappend cells $above
+      lappend copy_gates $above
       break
     }
     if {![string match BUF* [[$above getMaster] getName]]} break
@@ -249,7 +264,6 @@ global_route -end_incremental -congestion_report_file $out_dir/5_1_congestion.rp
 check_placement -verbose
 
 estimate_parasitics -global_routing
-source flow/report.tcl
 report_stage 5_1_grt [list hold_cells $hold_cells hold_area_um2 [format %.1f $hold_area]]
 
 write_db $out_dir/5_1_grt.odb
