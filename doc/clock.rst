@@ -108,29 +108,40 @@ Gates and buffers slow down 1.7 to 2.0 times from FF to SS and the tree's nets
 cannot land on the mean at both corners, which is why the gate drives the pin
 with no buffer after it.
 
-Arrivals of release 1.2, flat on run 17's extracted parasitics
+Arrivals of release 1.2, flat on run 20's extracted parasitics
 (``doc/clock_arrival.rst``):
 
 =====================================  =====  =====  =====
 figure                                 SS     FF     limit
 =====================================  =====  =====  =====
-insertion, every ``clk`` sink          391.0  257.7  650
-skew across both levels                50.7   43.3   120
+insertion, every ``clk`` sink          390.0  257.1  650
+skew across both levels                49.8   42.7   120
 skew in an engine, SRAMs included      23.2   16.8   60
 worst engine SRAM pin from the mean    2.9    2.1    5
-worst top SRAM pin from the mean       3.9    5.3    5
+worst top SRAM pin from the mean       5.3    5.1    5
 =====================================  =====  =====  =====
 
-The top's worst pins are the left-halo store's read and write clocks, which
-pass a copy of the distributor's clock gate and miss the flow's 5 ps rule by
-0.3 ps at FF. They are listed as open (``sram_clock_balance``), with the three
-attempts that brought them from 14 ps (``runs/r17_sram_clock_gates.rst``).
-At the top a pin that lands late on global routes has its tap moved one level
-up the tree there, because the post-route stage can slow a pin down but not
-bring it forward, and the clock trunks are held to M5 to M7.
+The top's line-store macros and left-halo store are not gated by SRAM gates
+of their own: they sit on one branch behind a copy of the distributor's clock
+gate, as in 1.1. At the top a pin that lands late on global routes has its
+tap moved one level up the tree there, because the post-route stage can slow
+a pin down but not bring it forward, and the clock trunks are held to M5 to
+M7. A gate copy above such a pin is sized only within the plain gate cells
+(``ICGx1`` to ``ICGx5``): sign-off's comparison with the RTL did not match a
+copy sized to ``ICGx6p67DC`` (run 19). Because the pins of the branch move
+together, the post-route stage sizes the gate copy and every buffer of the
+branch as a whole against its worst pin, and places and routes a second
+round when a pin of the branch still misses (run 20).
+
+Two of the branch's pins still miss the 5 ps rule, line-store macro 2 by 0.3
+ps at SS and macro 0 by 0.1 ps at FF. The branch's leaves sit a buffer level
+higher than in 1.1, whose flops arrived 12 ps later, and the long wire to the
+left-halo store tracks the corners apart from the cells. The miss is listed as
+open (``sram_clock_balance``), with the attempts in
+``runs/r17_sram_clock_gates.rst`` and ``runs/r20_top_rebuild.rst``.
 
 The enable of every SRAM gate comes straight from its flop and keeps +262.6 ps
-(engine) and +382.5 ps (top) of setup to the gate at SS. The gates' test
+(engine, run 17) and +421.9 ps (top, run 20) of setup to the gate at SS. The gates' test
 enable is ``scan_en``, so in ``shift`` every macro is clocked in every cycle,
 as in release 1.1.
 

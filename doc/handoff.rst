@@ -14,28 +14,28 @@ SHA-256 and what the check found in it.
 Views
 -----
 
-The run column gives the flow run that made the files of a hand-off.
+The run column gives the flow run that made the files of the release 1.2 hand-off.
 
 ==================  ===================================  =============================================  =====
 view                file in ``build/handoff``            generator                                      run
 ==================  ===================================  =============================================  =====
-engine abstract     ``nlf_engine/nlf_engine.lef``        ``flow/views.tcl`` in the SS session           run 9
-engine timing       ``nlf_engine/nlf_engine_SS.lib``,    ``flow/views.tcl``, one session a corner       run 9
+engine abstract     ``nlf_engine/nlf_engine.lef``        ``flow/views.tcl`` in the SS session           run 17
+engine timing       ``nlf_engine/nlf_engine_SS.lib``,    ``flow/views.tcl``, one session a corner       run 17
                     ``_TT.lib``, ``_FF.lib``
-engine netlist      ``nlf_engine/nlf_engine.v``          ``flow/final.tcl``                             run 9
-engine parasitics   ``nlf_engine/nlf_engine_SS.spef``,   ``flow/final.tcl``, one extraction             run 9
+engine netlist      ``nlf_engine/nlf_engine.v``          ``flow/final.tcl``                             run 17
+engine parasitics   ``nlf_engine/nlf_engine_SS.spef``,   ``flow/final.tcl``, one extraction             run 17
                     ``_TT.spef``, ``_FF.spef``
-engine constraints  ``nlf_engine/nlf_engine.func.sdc``,  ``flow/final.tcl`` from                        run 9
+engine constraints  ``nlf_engine/nlf_engine.func.sdc``,  ``flow/final.tcl`` from                        run 17
                     ``.shift.sdc``                       ``constraints/nlf_engine.{func,shift}.sdc``
-engine layout       ``nlf_engine/nlf_engine.gds``        ``flow/gds.py``                                run 9
-top layout          ``nlf_top/nlf_top.gds``              ``flow/gds.py``, with the engine's GDS merged  run 11
-top placement       ``nlf_top/nlf_top.def``              ``flow/final.tcl``                             run 11
-top netlist         ``nlf_top/nlf_top.v``                ``flow/final.tcl``                             run 11
-top parasitics      ``nlf_top/nlf_top_SS.spef``,         ``flow/final.tcl``, one extraction             run 11
+engine layout       ``nlf_engine/nlf_engine.gds``        ``flow/gds.py``                                run 17
+top layout          ``nlf_top/nlf_top.gds``              ``flow/gds.py``, with the engine's GDS merged  run 20
+top placement       ``nlf_top/nlf_top.def``              ``flow/final.tcl``                             run 20
+top netlist         ``nlf_top/nlf_top.v``                ``flow/final.tcl``                             run 20
+top parasitics      ``nlf_top/nlf_top_SS.spef``,         ``flow/final.tcl``, one extraction             run 20
                     ``_TT.spef``, ``_FF.spef``
-top constraints     ``nlf_top/nlf_top.func.sdc``,        ``flow/final.tcl`` from                        run 11
+top constraints     ``nlf_top/nlf_top.func.sdc``,        ``flow/final.tcl`` from                        run 20
                     ``.shift.sdc``                       ``constraints/nlf_top.{func,shift}.sdc``
-top bump sites      ``nlf_top/nlf_top.bumps.txt``        ``flow/nlf_top/pdn.tcl``                       run 11
+top bump sites      ``nlf_top/nlf_top.bumps.txt``        ``flow/nlf_top/pdn.tcl``                       run 20
 ==================  ===================================  =============================================  =====
 
 Release 1.1 views
@@ -103,8 +103,8 @@ top placement       four ``nlf_engine`` components
 bump sites          ``VDD`` and ``VSS`` only, and the same sites as ``signoff/nlf_top.bumps.toml``
 ==================  =================================================================================
 
-On runs 9 and 11 the engine views carry 728 signal pins, every input with an
-arc. The top's GDS holds the engine with 524,418 instances and 371,063 shapes,
+On runs 17 and 20 the engine views carry 728 signal pins, every input with an
+arc. The top's GDS holds the engine with 525,285 instances and 373,918 shapes,
 as the engine's own does. The bump sites give 1,664 ``VDD`` and 1,456 ``VSS``
 feed points, 16 for each bump (``build/handoff/manifest.csv``).
 
@@ -126,19 +126,22 @@ means that the views promise more than the flat run. Where the far end of the
 path is a register of the top, that is the slack difference itself. Where it is
 a chip port, as for ``scan_in`` and ``scan_out``, the slack also carries the
 port's budget, which counts from the mean clock arrival at the level's
-registers. With the engines as views that mean covers the top's registers only,
-about 21 ps later at SS and 12 ps later at FF than the mean over both levels.
+registers. With the engines as views that mean covers the top's registers only:
+in run 20 it lies 2.3 ps earlier at SS and 1.9 ps earlier at FF than the mean
+over both levels (369.5 against 371.8 ps, and 232.9 against 234.8 ps, from
+``doc/clock_arrival.rst``).
 For these paths we compare the same chip port in both runs at the engine pin
 (the required time for an input, the arrival for an output), which leaves the
 budget out.
 
 .. include:: model_check.rst
 
-The figures are from runs 9 and 11. Every timed group agrees within 3.6 ps for
-setup and 1.3 ps for hold. ``scan_en`` has no arc in the views, because the functional
+The figures are from runs 17 and 20 (release 1.2). Every timed group agrees
+within 1.6 ps for setup and 0.5 ps for hold; on 1.0's runs 9 and 11 the figures
+were 3.6 and 1.3 ps. ``scan_en`` has no arc in the views, because the functional
 constraints that the views are written from hold it at 0. Its paths into the
-engines in ``shift`` are timed only flat, where they keep 2,289.3 ps of setup and
-169.6 ps of hold slack.
+engines in ``shift`` are timed only flat, where they keep 2,239.8 ps of setup and
+209.6 ps of hold slack.
 
 Tolerance
 ~~~~~~~~~
@@ -189,14 +192,15 @@ Scan chains of the handed-off netlists
 
 ``make check-scan`` (``doc/checks.rst``) simulates the shift of every chain on
 the netlists that are handed off, ``6_final.v`` of each level, with the engine's
-in all four engines of the top. On runs 9 and 11:
+in all four engines of the top. On runs 17 and 20 (1.0's runs 9 and 11 had 7,221
+flops an engine and 41,042 at the top):
 
 =========  ======  =====  =====================================================
 level      chains  flops  chains and their lengths
 =========  ======  =====  =====================================================
-engine     8       7221   8 of 902 or 903 flops
-top        40      41042  32 through the engines (902 or 903), 6 on ``clk``
-                          (1637 or 1638), 2 on ``ring_clk`` (1166)
+engine     8       7226   8 of 903 or 904 flops
+top        40      41077  32 through the engines (903 or 904), 6 on ``clk``
+                          (1640), 2 on ``ring_clk`` (1166 or 1167)
 =========  ======  =====  =====================================================
 
 Every chain shifted its pattern bit for bit. A copy of run 8's engine netlist

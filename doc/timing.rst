@@ -43,26 +43,28 @@ refuses such a run.
 Results
 ~~~~~~~
 
-The figures below are from the routed and extracted top of run 11 against the
-routed and extracted engine of run 9, with ``make analysis``.
+The figures below are from the routed and extracted top of run 20 against the
+routed and extracted engine of run 17 (release 1.2), with ``make analysis``.
 
 =============  ==========  ===========  ===========  ===========  ==========  ==========
 scene          check       flat WNS     in engines   in the top   border      by level
 =============  ==========  ===========  ===========  ===========  ==========  ==========
-func SS        setup       9.9          9.9          74.5         146.9       9.9, 74.5
-func SS        hold        27.3         28.8         27.3         98.3        24.5, 27.3
-func FF        hold        9.0          9.9          9.0          27.7        9.9, 9.0
-shift SS       setup       2289.3       over 200     over 200     over 200    3139.5, 2554.7
-shift SS       hold        27.3         28.8         27.3         77.5        24.5, 27.3
-shift FF       hold        9.0          9.9          9.0          24.8        9.9, 9.0
+func SS        setup       10.5         10.5         65.8         135.1       10.5, 63.6
+func SS        hold        25.4         28.6         25.4         94.0        25.9, 25.4
+func FF        hold        8.4          9.6          8.4          36.0        9.6, 8.4
+shift SS       setup       2239.8       over 200     over 200     over 200    2923.5, 2744.3
+shift SS       hold        25.4         28.6         25.4         73.4        25.9, 25.4
+shift FF       hold        8.4          9.6          8.4          26.9        9.6, 8.4
 =============  ==========  ===========  ===========  ===========  ==========  ==========
 
 All figures are in ps. The last column gives each level's own slack from its
 ``6_final`` stage record, the engine's first. No setup or hold path fails flat.
 Flat setup inside the engines equals the engine's own, and the border paths keep
-over 140 ps of setup, so the 60/40 split of the engine ports leaves room on both
-sides. Hold at FF has the thinnest margin, 9.0 ps at the top's own registers,
-and the border keeps at least 24.8 ps, above the 20 ps that each side budgets.
+over 130 ps of setup, so the 60/40 split of the engine ports leaves room on both
+sides. Hold at FF has the thinnest margin, 8.4 ps at the top's own registers,
+and the border keeps at least 26.9 ps, above the 20 ps that each side budgets.
+Release 1.0's runs 9 and 11 gave 9.9 ps of flat setup at SS and 9.0 ps of hold
+at FF.
 
 Clock arrival
 -------------
@@ -83,15 +85,19 @@ all of them at both levels (limit 120 ps).
 
 .. include:: clock_arrival.rst
 
-Every limit is met at both corners (run 11): insertion is 408.6 ps at SS,
-the skew inside an engine 19.9 ps with its ten SRAMs, and the skew across both
-levels 55.9 ps. Run 8 had missed two of them, 75.1 ps inside each engine and
-129.2 ps across the levels, because two SRAMs of every engine hung on the
-register tree by placement estimates were clocked 30 ps early. The SRAM pins
-are now sinks of the balanced tree, the ECO evens their last buffers on the
-extracted wires, and the top pads each engine pin to the middle of the
-engine's insertion range (Izoard-NLF clock distribution). ``ring_clk`` is held
-to the insertion limit only.
+On run 20 every limit of the table is met at both corners: insertion is 390.0
+ps at SS, the skew inside an engine 23.2 ps with its ten SRAMs, and the skew
+across both levels 49.8 ps. The flow's own rule that each SRAM pin lands within
+5 ps of its level's flop mean is missed at the top by two line-store pins (5.3
+ps at SS, 5.1 ps at FF), which is listed as open (``doc/clock.rst``, section
+Gated SRAM clocks). Release 1.0's run 11 had 408.6 ps of insertion, 19.9 ps of
+skew in an engine and 55.9 ps across the levels. Run 8 had missed two limits,
+75.1 ps inside each engine and 129.2 ps across the levels, because two SRAMs of
+every engine hung on the register tree by placement estimates were clocked
+30 ps early. The SRAM pins are now sinks of the balanced tree, the post-route
+stage evens their last cells on the extracted wires, and the top pads each
+engine pin to the middle of the engine's insertion range (Izoard-NLF clock
+distribution). ``ring_clk`` is held to the insertion limit only.
 
 Engine port budgets
 -------------------
@@ -113,15 +119,13 @@ scan ports are taken in ``shift`` (10 ns, so 4,000 ps in the engine and
 
 .. include:: port_budgets.rst
 
-Every group stays inside the engine's share, and the largest use is 241.6 ps
-(``fo_req_beat``). The top exceeds its 444.4 ps on ``qw_data``, ``qw_addr``,
-``qw_buffer`` and ``qw_rows`` (up to 556.5 ps), because the quadrant registers
-of the input distributor stand in the west strip, far from ``u_engine1`` and
-``u_engine3``. Those paths still meet setup flat (45.0 ps at worst), since the
-engines use 55 to 122 ps less than their share on the same groups. The scan
-groups pass from the chip's pins straight to the engines, so the top's use
-there includes the 6,000 ps that the top's shift constraints leave outside the
-chip.
+On runs 17 and 20 every group stays inside the engine's share of 296.3 ps,
+and the largest use is 263.5 ps (``rst_n``). Every functional group also stays
+inside the top's 444.4 ps; the largest use is 438.1 ps (``dist_sum``), then
+429.8 ps (``qw_data``), whose quadrant registers stand in the west strip, far
+from ``u_engine1`` and ``u_engine3``. The scan groups pass from the chip's pins
+straight to the engines, so the top's use there includes the 6,000 ps that the
+top's shift constraints leave outside the chip.
 
 Running it
 ----------

@@ -64,4 +64,6 @@ run  record                                      decided
 17   ``r17_sram_clock_gates.rst``                SRAM gate cells and taps, pins frozen at 1.1
 18   ``r18_engine_signoff.rst``                  1.2 engine signed off at 36.7 mW
 19   ``r19_top_signoff.rst``                     1.2 top not signed off: ``rtl`` fails
+20   ``r20_top_rebuild.rst``                     plain gate copies, SRAM branch sized whole
+21   ``r21_top_signoff.rst``                     1.2 top signed off at 188.3 mW
 ===  ==========================================  ==================================

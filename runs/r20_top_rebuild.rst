@@ -1,0 +1,89 @@
+Run 20: top rebuilt with plain gate copies, and its sign-off
+============================================================
+
+``make gds-top`` at 8 threads at commit ``7f5ca0b``, from the top's clock tree
+on (the engine's stages came out byte for byte as in run 17), followed by
+``make analysis``, ``make check-hold-slvt``, ``make check-scan`` and
+``signoff run signoff/nlf_top.toml -j 8``.
+
+The cause of run 19's failure
+-----------------------------
+
+Run 19's ``rtl`` check listed the clock pins of the three line-store macros
+and the left-halo store as unmatched, and the distributor's gate copy
+``u_in_dist.u_gate.u_gate_2`` as found only in the final netlist. The
+global-route stage had sized that copy to ``ICGx6p67DC``. Two runs of
+``signoff run signoff/nlf_top.toml --only rtl``, each on run 19's DEF with
+that one cell changed and nothing else, passed all 6 items: one with the copy
+as ``ICGx1`` (205 s), one as ``ICGx5`` (198 s). The kit's Liberty gives the
+two cells the same function and pins; why the check pairs one and not the
+other was not traced.
+
+The global-route stage now sizes a gate copy above an SRAM leaf only within
+``ICGx1`` to ``ICGx5``. The copy came out as ``ICGx2_ASAP7_75t_SL``.
+
+Balancing the branch
+--------------------
+
+The line-store and left-halo pins share one branch behind the gate copy, so
+sizing one pin's leaf moves the others. The post-route stage now sizes the
+gate copy and the six buffers of the branch together against its worst pin,
+within the slew aim, and places, routes and extracts a second round when a
+pin of the branch still misses (``flow/eco.tcl``, sections SHARED BRANCHES
+and ROUNDS). Its table in ``build/flow/nlf_top/5_3_eco_clock.txt``::
+
+    branch of u_in_dist.u_gate.u_gate_2: 6 buffers, 5 SRAM pins, worst 5.7 -> 4.7 ps, gate ICGx2_ASAP7_75t_SL
+    round 2: flop mean late arrival 369.5 ps SS, 232.9 ps FF
+    branch of u_in_dist.u_gate.u_gate_2: 6 buffers, 5 SRAM pins, worst 5.3 -> 5.3 ps, gate ICGx2_ASAP7_75t_SL
+
+The same stage, run on run 19's routed database in a scratch folder, ended
+with all five pins within 4.4 ps. On this rebuild the second round found no
+better sizes, and two pins still miss the 5 ps rule:
+
+=============================================  ==============  ==============
+pin, off the flops' mean                       run 17 SS / FF  run 20 SS / FF
+=============================================  ==============  ==============
+``u_in_dist.u_halo.u_rf.u_macro/rclk``         -2.9 / +5.3     -1.5 / +4.8
+``u_in_dist.u_halo.u_rf.u_macro/wclk``         -2.9 / +5.2     -1.6 / +4.7
+``u_in_dist.u_line.g_macro[0]`` ``clk``        -3.7 / +4.3     +4.3 / +5.1
+``u_in_dist.u_line.g_macro[1]`` ``clk``        -1.8 / +0.4     +1.8 / +1.2
+``u_in_dist.u_line.g_macro[2]`` ``clk``        -2.2 / +0.1     +5.3 / +4.0
+=============================================  ==============  ==============
+
+Two probes on the routed database, with cells swapped in a scratch session
+and nothing written back, showed the limits:
+
+- In 1.1 the same branch had one more buffer level, and all five pins lay
+  within 2.6 ps (probe on the 1.1 top's final database and parasitics). In
+  1.2 the top's flops arrive 12 ps earlier at SS (369.5 against 381.8 ps), so
+  the global-route stage moved the leaves up a level. The halo store's leaves
+  now stand 78 um of wire from the branch's buffer, and wire takes the same
+  time at both corners while cells take 1.7 to 2 times longer at SS.
+- Hanging the halo store's leaves one level higher still, on the gate copy's
+  own net, loaded the x2 gate copy and put the line-store pins 25 to 36 ps
+  late on placement estimates; no size of the branch's cells brought the
+  worst pin under 11 ps.
+
+The miss stays listed in ``tb/pending`` (``sram_clock_balance``).
+
+Results
+-------
+
+Layout figures from ``build/flow/nlf_top/6_final_record.txt``, shares from
+``make check-hold-slvt``, flat figures from ``make analysis``
+(``doc/clock_arrival.rst``, ``build/analysis/flat_6_final``).
+
+==============================================  ======================  ======================
+figure                                          run 17                  run 20
+==============================================  ======================  ======================
+top cells routed                                55,355                  54,850
+top setup WNS at SS / hold WNS at FF            +68.1 / +8.3 ps         +63.6 / +8.4 ps
+flat setup WNS at SS / hold WNS at FF           +10.5 / +8.5 ps         +10.5 / +8.4 ps
+top SRAM pins from the mean, SS / FF            within 3.9 / 5.3 ps     within 5.3 / 5.1 ps
+insertion at SS / FF                            391.0 / 257.7 ps        390.0 / 257.1 ps
+skew across both levels, SS / FF                50.7 / 43.3 ps          49.8 / 42.7 ps
+hold buffers, top                               3.37%                   2.83%
+SLVT cells, top                                 7.87%                   7.89%
+enable slack at the weight macros' gates, SS    +382.5 ps               +421.9 ps
+router violations after the post-route stage    0                       0
+==============================================  ======================  ======================
