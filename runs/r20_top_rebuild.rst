@@ -87,3 +87,19 @@ SLVT cells, top                                 7.87%                   7.89%
 enable slack at the weight macros' gates, SS    +382.5 ps               +421.9 ps
 router violations after the post-route stage    0                       0
 ==============================================  ======================  ======================
+
+Sign-off without a record
+-------------------------
+
+The ``signoff run signoff/nlf_top.toml -j 8`` on this layout passed 29 checks,
+``rtl`` among them, and failed ``record`` alone, because without ``--record``
+it compares with the rows of release 1.0 in ``runs/signoff.csv``::
+
+    PASS  rtl          6 of 6 items passed, 1648 s
+    PASS  goals        4 of 4 items passed, 0 s
+    FAIL  record       18 of 20 items passed, 0 s
+            fail excepted_endpoints: 16324, recorded as 16318 (within 0.02)
+            fail power_mw: 188.29, recorded as 337.18 (within 6.74)
+    SIGNOFF FAIL nlf_top (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, faults
+
+Run 21 repeats it with ``--record`` on the same inputs.
