@@ -41,7 +41,7 @@ R7    serious   Weight macros under the engines' weight      Weight macros in th
 R8    serious   Engine area under-counted.                   Engine outline from the first synthesis     trial synthesis and the
                                                              at 62% utilization.                         floorplan check
 R9    serious   The IR split ignores where the power is.     0.5% engine, 2.5% top, feeds at most 45 um  sign-off ``ir`` at each level
-                                                             apart, M7 straps over the engines.          (engine 0.47%; top not run yet)
+                                                             apart, M7 straps over the engines.          (engine 0.47% then; top 0.90%, run 21)
 R10   minor     ``scan_en`` registered in the engines would  ``clk``, ``rst_n`` and ``scan_en`` are not  scan shift simulation
                 stop every chain.                            registered at the engine edge.              (``make check-scan``)
 R11   minor     The picture's bottom edge falls inside a     ``rows`` in the sideband; rows below are    ``edges``
@@ -206,3 +206,16 @@ D6    minor     "No change around it" needs the top's clock   Pins, pin order an
                 (ECO stage, its configuration, the 1.0
                 engine digests) would fail on a new build.
 ====  ========  ============================================  ============================================  ============================================
+
+Where the build of runs 17 to 21 leaves them:
+
+- D1, D3, D4 and D5 are met as the table says; D3's check runs in the second
+  bench (Izoard-NLF verification, section Release 1.2).
+- D2: every engine SRAM pin lands within 2.9 ps of the flops' mean. At the
+  top, two line-store pins, which hang behind a copy of the distributor's
+  gate and not behind SRAM gates, end 5.3 ps (SS) and 5.1 ps (FF) from it,
+  and the row ``sram_clock_balance`` in ``tb/pending`` stays open
+  (``runs/r20_top_rebuild.rst``).
+- D6: the pins, pin order and outline of both levels are 1.1's. The top's
+  insertion is 390.0 ps at SS against 1.1's 408.6 ps (run 20), and sign-off's
+  clock arrival figure 343.5 against 355.2 ps (runs 21 and 16); both are open.

@@ -121,21 +121,20 @@ level           1.1      1.2       goal  1.2 measured
                          (mW)
 ==============  =======  ========  ====  ============
 ``nlf_engine``  71.16    37.21     42    36.73
-``nlf_top``     337.22   190.37    210   not run
+``nlf_top``     337.22   190.37    210   188.29
 ==============  =======  ========  ====  ============
 
 The plan expects about 38 mW an engine and about 195 mW in all. The estimate
 leaves 4.8 mW of the engine's goal and 19.6 mW of the top's for what it does
 not count.
 
-The engine's measured figure is sign-off run 18's. The top's sign-off (run
-19) was stopped before it wrote its power figure, so the top's column reads
-"not run". Once the top is signed off, ``make power-tables`` with
-``POWER_ENGINE_GATED`` and ``POWER_TOP_GATED`` set to the 1.2 runs fills the
-"gated, measured" column of both generated tables. It sums the clock-pin power
-of the same macro instances, counts the clock gates found under each SRAM
-wrapper, and takes the level's total from the 1.2 report. The short table
-above is then completed from them.
+The engine's measured figure is sign-off run 18's and the top's is run 21's,
+both within their goals. ``make power-tables`` with ``POWER_ENGINE_GATED`` and
+``POWER_TOP_GATED`` set to those runs (``build/signoff/nlf_engine`` and
+``build/signoff/nlf_top``) fills the "gated, measured" column of both
+generated tables. It sums the clock-pin power of the same macro instances,
+counts the clock gates found under each SRAM wrapper, and takes the level's
+total from the 1.2 report. The short table above is completed from them.
 
 Open items
 ----------
@@ -145,5 +144,7 @@ Open items
   an estimate.
 - Glitch power is not counted, because the workload's activity comes from a
   simulation without cell delays.
-- The power of the new gates and buffers is estimated from cells of other
-  loads. The 1.2 runs will give the real figure.
+- The power of the new gates and buffers was estimated from cells of other
+  loads. Runs 18 and 21 measured 0.02 mW for an engine's ten gates and 0.03
+  mW for the top's four (the "gated, measured" column), on the workload's
+  activity from a simulation without cell delays.

@@ -1,10 +1,12 @@
 Izoard-NLF releases
 ===================
 
-Release 1.2 is in progress on ``main``. It gives each engine SRAM and each
-weight macro a clock that runs only in the cycles of its chip enable, for
-power, with the function, pins and outline of release 1.1. Release 1.1 is
-commit ``3c24ea3`` and release 1.0 is commit ``2c4f38c``.
+Release 1.2 is on ``main``. It gives each engine SRAM and each weight macro a
+clock that runs only in the cycles of its chip enable, for power, with the
+function, pins and outline of release 1.1. Both levels give SIGNOFF PASS, but
+one row stays open in ``tb/pending``, so the release bars
+(``signoff run --release``) were not run and 1.2 has no release commit yet.
+Release 1.1 is commit ``3c24ea3`` and release 1.0 is commit ``2c4f38c``.
 
 ======= ============ ====================================================
 release commit       rebuilt by
@@ -25,7 +27,8 @@ configuration ``nlf_top_eco``, the ECO checks, the 1.0 engine digests and the
 patches in ``eco/``) is no longer on ``main``. Each engine SRAM and each weight
 macro is clocked through a gate of its own, only in the cycles of its chip
 enable (Izoard-NLF specification, section SRAM clock gating). The layouts are
-those of run 17, with the pins and outline of release 1.1.
+those of run 17 (engine) and run 20 (top), with the pins and outline of
+release 1.1.
 
 Sign-off
 ~~~~~~~~
@@ -34,14 +37,12 @@ Sign-off
 level           verdict                           run     record
 ==============  ================================  ======  ====================================
 ``nlf_engine``  SIGNOFF PASS, 28 checks           18      ``runs/r18_engine_signoff.rst``
-``nlf_top``     not signed off: ``rtl`` failed    19      ``runs/r19_top_signoff.rst``
+``nlf_top``     SIGNOFF PASS, 29 checks           21      ``runs/r21_top_signoff.rst``
 ==============  ================================  ======  ====================================
 
-The top's sign-off (run 19) passed 24 checks and failed ``rtl``, which finds
-the clock inputs of the line-store and left-halo macros different from the RTL
-(``runs/r19_top_signoff.rst``); it was stopped before ``drc``, ``mutants``,
-``goals`` and ``record``. Release 1.2 is therefore not signed off, and
-``signoff run --release`` was not run.
+The top's first sign-off of 1.2 (run 19) failed ``rtl`` on a clock-gate copy
+that the flow had sized to ``ICGx6p67DC``; the flow now keeps such copies to
+the plain gate cells, and the top was routed again (run 20).
 
 Figures
 ~~~~~~~
@@ -50,17 +51,19 @@ Figures
 figure                                1.1                    1.2                    run
 ====================================  =====================  =====================  ======
 power on the workload, engine         71.2 mW                36.7 mW (goal 42)      18
-power on the workload, top in all     337.2 mW               not measured           19
-setup slack at SS, engine / top       +12.2 / +56.2 ps       +14.3 / passed         18, 19
-hold slack, engine / top              +9.2 / +8.8 ps         +9.5 / passed          18, 19
-flat setup at SS / hold at FF         +9.9 / +9.0 ps         +10.5 / +8.5 ps        17
-clock insertion, SS / FF              408.6 / 260.5 ps       391.0 / 257.7 ps       17
-skew across both levels, SS / FF      55.9 / 38.4 ps         50.7 / 43.3 ps         17
-skew in an engine, SS / FF            19.9 / 12.7 ps         23.2 / 16.8 ps         17
-hold buffers, engine / top            3.5% / 3.08%           3.41% / 3.37%          17
-SLVT cells, engine / top              12.2% / 7.46%          14.82% / 7.87%         17
+power on the workload, top in all     337.2 mW               188.3 mW (goal 210)    21
+setup slack at SS, engine / top       +12.2 / +56.2 ps       +14.3 / +69.2 ps       18, 21
+hold slack, engine / top              +9.2 / +8.8 ps         +9.5 / +8.3 ps         18, 21
+flat setup at SS / hold at FF         +9.9 / +9.0 ps         +10.5 / +8.4 ps        20
+clock insertion, SS / FF              408.6 / 260.5 ps       390.0 / 257.1 ps       20
+top clock arrival by sign-off, SS     355.2 ps               343.5 ps               21
+skew across both levels, SS / FF      55.9 / 38.4 ps         49.8 / 42.7 ps         20
+skew in an engine, SS / FF            19.9 / 12.7 ps         23.2 / 16.8 ps         20
+hold buffers, engine / top            3.5% / 3.08%           3.41% / 2.83%          17, 20
+SLVT cells, engine / top              12.2% / 7.46%          14.82% / 7.89%         17, 20
 static drop, engine share             0.33% (VSS)            0.33% (VDD)            18
-static drop, top share                1.54%                  passed                 19
+static drop, top share                1.54%                  0.90%                  21
+mutants, top, all / control           96.7% / 90.0%          96.7% / 90.0%          21
 block period and latency x columns    387,560 / 1,083,368    the same               bench
 ====================================  =====================  =====================  ======
 
@@ -71,17 +74,20 @@ Builds from a clean clone
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A run of the test command on a clean clone of commit ``60b2d74``, with an empty
-home, rebuilt the engine to the same DEF and netlist as run 17, byte for byte.
-The same run rebuilt the top to the same DEF and netlist as run 17 and passed every step in about 52 minutes. A whole ``make signoff`` from a clean clone was not run for 1.2.
+home, rebuilt the engine and the top of run 17 to the same DEF and netlist,
+byte for byte, and passed every step in about 52 minutes. The top's flow has
+changed since (run 20), and neither the test command nor a whole
+``make signoff`` was run on a clean clone of the current commit.
 
 Open items
 ~~~~~~~~~~
 
-- The left-halo store's read and write clock pins end 5.3 and 5.2 ps after
-  the top's flop mean at FF, against the flow's 5 ps rule (``tb/pending``,
-  ``sram_clock_balance``; ``runs/r17_sram_clock_gates.rst``).
-- The top's clock insertion came out 17.6 ps shorter at SS than in 1.1
-  (391.0 against 408.6 ps), and the plan asked for it to stay. The mean arrival at the port registers was not read from a finished sign-off run.
+- Two line-store clock pins end 5.3 ps (SS) and 5.1 ps (FF) after the top's
+  flop mean, against the flow's 5 ps rule (``tb/pending``,
+  ``sram_clock_balance``; ``runs/r20_top_rebuild.rst``).
+- The top's clock insertion came out 18.6 ps shorter at SS than in 1.1
+  (390.0 against 408.6 ps), and sign-off's clock arrival figure 11.7 ps
+  earlier (343.5 against 355.2 ps); the plan asked for both to stay.
 - The check of the gated SRAMs runs in the second bench, which does not count
   at a release, and it does not see an enable widened while a block is in
   flight (engine mutant 9 survives).

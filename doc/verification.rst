@@ -577,7 +577,10 @@ the binds to the macros removed               11 of 11 runs fail: ``no macro clo
 
 With the check in the design bench, its eleven runs took 31.9 to 35.8 s against
 27.5 to 31.2 s without, on a loaded machine, under the 40 s limit. In the
-second bench, where it now runs, its cost was not measured on its own.
+second bench, where it now runs, its cost was not measured on its own. The
+top's sign-off gives the design bench's RTL simulation as 32.2 s for release
+1.2 (run 21) against 28.4 s for 1.1 (run 16). What part of the rise the 44
+SRAM clock gates take was not measured.
 
 Not covered in 1.2
 ~~~~~~~~~~~~~~~~~~
