@@ -73,11 +73,12 @@ are those of 1.1, and the engine's die is 1.1's.
 Builds from a clean clone
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A run of the test command on a clean clone of commit ``60b2d74``, with an empty
-home, rebuilt the engine and the top of run 17 to the same DEF and netlist,
-byte for byte, and passed every step in about 52 minutes. The top's flow has
-changed since (run 20), and neither the test command nor a whole
-``make signoff`` was run on a clean clone of the current commit.
+A run of the test command on a clean clone of commit ``8e85e5b``, with an empty
+home, rebuilt the engine of run 17 and the top of run 20 to the same DEF and
+netlist, byte for byte, and passed every step in about 61 minutes, with the
+top's sign-off (run 21) running beside it for most of that time. The commits
+after it change documents and the run table only. A whole ``make signoff``
+was not run on a clean clone for 1.2.
 
 Open items
 ~~~~~~~~~~
