@@ -591,6 +591,14 @@ Not covered in 1.2
   survives. Catching these needs each macro's enable compared with its actual
   accesses.
 - The comparison with release 1.1 above is a scratch run and is not repeated.
+- A check bound to ``nlf_residual_buffer`` that compared each residual macro's
+  enable with the buffer's own write and read requests, cycle by cycle, was
+  tried on the engine's second bench. Sign-off's mutant runs simulate the
+  RTL as synthesis reads it, flattened into one module in which only the
+  macros and cells keep modules of their own, so the bind found no instance
+  and the run stopped on the check's own guard ("no cycle was checked"). A
+  check that catches engine mutant 9 must be bound to the macros or cells, or
+  judge what reaches a port.
 
 Proof for ``queue_off[1]``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
