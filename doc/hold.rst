@@ -79,18 +79,19 @@ Release 1.2
 -----------
 
 The gated SRAM pins of the engines land within 2.9 ps of their level's flop
-mean at SS and 2.1 ps at FF, and the top's within 3.9 ps and 5.3 ps (run 17),
-so the macro inputs need no more hold delay than in 1.1. Hold is closed by the
-same three steps. Figures of run 17, from the stage records and
-``make check-hold-slvt``:
+mean at SS and 2.1 ps at FF (run 17), and the top's within 5.3 ps and 5.1 ps
+(run 20), so the macro inputs need no more hold delay than in 1.1. Hold is
+closed by the same three steps. Figures of runs 17 (engine) and 20 (top), from
+the stage records and ``make check-hold-slvt``:
 
 ==============  ========================  ========================  ==========
 level           functional                scan shift                in all
 ==============  ========================  ========================  ==========
 ``nlf_engine``  1,548 cells, 133.4 um2    820 cells, 64.4 um2       3.41%
-``nlf_top``     1,615 cells, 135.2 um2    2,041 cells, 162.2 um2    3.37%
+``nlf_top``     1,366 cells, 113.7 um2    1,763 cells, 133.9 um2    2.83%
 ==============  ========================  ========================  ==========
 
-Worst hold slack at FF is +9.6 ps in the engine, +8.5 ps at the top and
-+8.5 ps flat, in both modes. The flat engine border keeps at least +36.4 ps
-at FF in ``func`` and +27.4 ps in ``shift``, above the 20 ps budgets.
+Worst hold slack at FF is +9.6 ps in the engine, +8.4 ps at the top and
++8.4 ps flat, in both modes. The flat engine border keeps at least +36.0 ps
+at FF in ``func`` and +26.9 ps in ``shift``, above the 20 ps budgets.
+Sign-off gives the top +8.3 ps (run 21).
