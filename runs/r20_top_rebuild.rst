@@ -103,3 +103,30 @@ it compares with the rows of release 1.0 in ``runs/signoff.csv``::
     SIGNOFF FAIL nlf_top (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, faults
 
 Run 21 repeats it with ``--record`` on the same inputs.
+
+Root delay
+----------
+
+The top's clock arrives earlier than 1.1's (insertion 390.0 against 408.6 ps
+at SS; sign-off's clock arrival figure 343.5 against 355.2 ps at SS and 218.5
+against 224.1 ps at FF, runs 21 and 16), against the plan's request that both
+stay. A probe on this layout, in a scratch session with its extracted
+parasitics, put one cell between ``clk`` and the tree's root and read the
+flops' mean and latest arrival; nothing was written back:
+
+===========================  ====================  ====================
+cell ahead of the tree       flop mean SS / FF     insertion SS / FF
+===========================  ====================  ====================
+none (as routed)             369.5 / 232.9 ps      390.0 / 257.1 ps
+``BUFx4_ASAP7_75t_SL``       389.5 / 244.6 ps      410.1 / 268.8 ps
+``BUFx6f_ASAP7_75t_R``       400.0 / 245.4 ps      420.5 / 269.6 ps
+``BUFx12f_ASAP7_75t_R``      404.0 / 248.1 ps      424.5 / 272.3 ps
+===========================  ====================  ====================
+
+The arrival to restore is 11.7 ps at SS and 5.6 ps at FF, a ratio of 2.1,
+which lies between the SLVT buffer's 1.7 and the RVT buffers' 2.3 to 2.4. A
+root cell of about 12 ps at SS would therefore bring the arrival back within
+about a picosecond at both corners, and the insertion to about 402 ps at SS
+and 263 ps at FF; no single delay can restore both 1.1 figures at both
+corners. This was not built: it changes the top's tree, and with it every
+later stage and the sign-off.

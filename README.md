@@ -148,8 +148,8 @@ and which the bench runs in CI.
   20), and sign-off's clock arrival figure 343.5 against 355.2 ps at SS and
   218.5 against 224.1 ps at FF (runs 21 and 16). The port budgets count from
   that arrival, so the port timing that chip integration reads moves 11.7 ps
-  earlier at SS and 5.6 ps at FF. No change of the tree's root delay was
-  tried.
+  earlier at SS and 5.6 ps at FF. A delay cell ahead of the tree was only
+  probed, not built (`runs/r20_top_rebuild.rst`, section Root delay).
 - Release 1.2: sign-off's comparison with the RTL did not match a clock-gate
   copy sized to `ICGx6p67DC` (run 19) and matched it as `ICGx1` or `ICGx5`.
   The flow keeps gate copies to the plain cells. Why the check tells the two
