@@ -261,22 +261,16 @@ proc branch_of {pin} {
       }
     }
   }
-  set on_way {}
-  foreach inst $buffers {
-    set net [[$inst findITerm Y] getNet]
-    set reaches 0
-    set stack [list $net]
-    while {[llength $stack] && !$reaches} {
-      set net [lindex $stack end]
-      set stack [lrange $stack 0 end-1]
-      foreach load [input_loads $net] {
-        set master [[[$load getInst] getMaster] getName]
-        if {$master in $::sram_masters} { set reaches 1 }
-        if {[string match BUF* $master]} { lappend stack [[[$load getInst] findITerm Y] getNet] }
-      }
+  # A buffer is found before the buffers below it, so from the end of the
+  # list each one's loads are judged before the buffer itself.
+  set reaches {}
+  foreach inst [lreverse $buffers] {
+    foreach load [input_loads [[$inst findITerm Y] getNet]] {
+      set below [$load getInst]
+      if {[[$below getMaster] getName] in $::sram_masters || [dict exists $reaches $below]} { dict set reaches $inst 1 }
     }
-    if {$reaches} { lappend on_way $inst }
   }
+  set on_way [lmap inst $buffers { expr {[dict exists $reaches $inst] ? $inst : [continue]} }]
   list $gate $on_way $pins
 }
 
