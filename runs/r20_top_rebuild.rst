@@ -130,3 +130,7 @@ about a picosecond at both corners, and the insertion to about 402 ps at SS
 and 263 ps at FF; no single delay can restore both 1.1 figures at both
 corners. This was not built: it changes the top's tree, and with it every
 later stage and the sign-off.
+
+Commit ``47b21b2`` rewrote one walk in ``flow/eco.tcl`` (which buffers of a
+branch lead to an SRAM); run again from the post-route stage, both levels'
+post-route databases and the top's GDS came out byte for byte as in this run.
