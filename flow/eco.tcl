@@ -208,15 +208,14 @@ foreach pin $sram_pins {
 # distributor's gate) move together when any cell of the branch is sized, so
 # sizing each pin's own buffer alone can leave one of them outside the
 # tolerance. A pin still outside it has its branch sized as a whole: the
-# gate, in the plain gate cells (a copy sized to a DC gate was left
-# unmatched by sign-off's comparison with the RTL, run 19), and every buffer
+# gate, in the plain gate cells (flow/report.tcl), and every buffer
 # between the gate and the branch's SRAM pins, each in turn taking the master
 # that brings the worst pin of the branch nearest the flops' mean, within the
 # slew aim at every load of the branch and without shortening the SRAMs' read
 # paths below their setup. With outline false only threshold voltages
 # change, so no wire moves.
 set plain_gate_sizes {}
-foreach cell {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5} {
+foreach cell $plain_gate_cells {
   foreach flavour {R L SL} { lappend plain_gate_sizes [[ord::get_db] findMaster ${cell}_ASAP7_75t_$flavour] }
 }
 

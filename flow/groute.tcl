@@ -88,17 +88,13 @@ proc pin_late {pin} {
 }
 
 # A gate above the pin's own cells is a register gate of the RTL or the tree
-# builder's copy of one, and keeps to the plain gate cells. Sign-off's comparison with the RTL, run on run
-# 19's netlist with only that copy's cell changed, matched the copy as an
-# ICGx1 or an ICGx5, and left it and the five SRAM pins behind it unmatched
-# as an ICGx6p67DC.
-set copy_gate_cells {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
+# builder's copy of one, and keeps to the plain gate cells (flow/report.tcl).
 set copy_gates {}
 
 proc cell_masters {inst} {
   regexp {^(BUF|ICG)(x[0-9a-zA-Z]+)_ASAP7_75t_} [[$inst getMaster] getName] -> kind size
   if {$inst in $::copy_gates} {
-    set names $::copy_gate_cells
+    set names $::plain_gate_cells
   } elseif {$kind eq "ICG"} {
     set names $::sram_gate_cells
   } else {

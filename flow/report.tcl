@@ -28,6 +28,14 @@ proc flop_mean {pins scene} {
   expr {$sum / [llength $pins]}
 }
 
+# PLAIN GATE CELLS
+# The only cells for a register gate of the RTL, or the tree builder's copy
+# of one, when a stage sizes it. Sign-off's comparison with the RTL, run on
+# run 19's netlist with only a copy's cell changed, matched the copy as an
+# ICGx1 or an ICGx5, and left it and the SRAM pins behind it unmatched as an
+# ICGx6p67DC.
+set plain_gate_cells {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
+
 # SRAM CLOCK GATES
 # Each gated SRAM as {gate buffer pin}: a clock gate that drives an SRAM's
 # clock pin alone, itself (buffer empty) or through a buffer of its own.
