@@ -12,6 +12,9 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 source flow/report.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
+# Clock trunks keep the layers that the routing stages gave them, so that a
+# tree net routed again here stays on them.
+if {[info exists clock_trunk_layers]} { set_routing_layers -clock $clock_trunk_layers }
 set rules $::env(KIT)/rcx_patterns.rules
 
 proc read_extraction {name} {
@@ -377,6 +380,52 @@ proc size_branches {outline} {
 }
 size_branches 1
 
+# CLOCK ARRIVAL
+# A level that sets clock_mean_aim keeps its flops' mean clock arrival where
+# an earlier release had it, since its port budgets count from that mean. A
+# delay buffer goes between the clock port and the tree's root buffer, beside
+# the root: the size and threshold voltage that land the mean nearest the aim
+# at SS and FF alike. The buffer delays every sink of the clock alike, so the
+# shift at a sample of flops is the mean's, and the SRAM pins keep their
+# place against the mean. Until it is routed, the new cell's wires are not
+# in the parasitics, so its threshold voltage is chosen once more on the new
+# extraction (RESULT ON NEW EXTRACTION).
+set clock_delay ""
+proc mean_miss {} {
+  set shift_slow 0.0
+  set shift_fast 0.0
+  foreach pin $::mean_sample was $::mean_base {
+    set shift_slow [expr {$shift_slow + [late_arrival $pin func_slow] - [lindex $was 0]}]
+    set shift_fast [expr {$shift_fast + [late_arrival $pin func_fast] - [lindex $was 1]}]
+  }
+  set count [llength $::mean_sample]
+  expr {max(abs($::mean_slow + $shift_slow / $count - [lindex $::clock_mean_aim 0]), \
+            abs($::mean_fast + $shift_fast / $count - [lindex $::clock_mean_aim 1]))}
+}
+
+if {[info exists clock_mean_aim]} {
+  set mean_slow [flop_mean $flop_pins func_slow]
+  set mean_fast [flop_mean $flop_pins func_fast]
+  set mean_sample [lrange $flop_pins 0 19]
+  set mean_base [lmap pin $mean_sample { list [late_arrival $pin func_slow] [late_arrival $pin func_fast] }]
+  set roots [input_loads [[$block findBTerm [get_name [lindex [all_clocks] 0]]] getNet]]
+  if {[llength $roots] != 1} { error "eco: the clock port drives [llength $roots] pins, not one root buffer" }
+  lassign [[lindex $roots 0] getAvgXY] found x y
+  set miss_before [mean_miss]
+  set clock_delay [sta::sta_to_db_inst [insert_buffer -buffer_cell [[lindex $sizes 0] getName] \
+    -load_pins [list [sta::db_to_sta_pin [lindex $roots 0]]] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name clock_delay -net_name clock_delay_net]]
+  set best [list 1e9 ""]
+  foreach master $sizes {
+    $clock_delay swapMaster $master
+    set miss [mean_miss]
+    if {$miss < [lindex $best 0]} { set best [list $miss $master] }
+  }
+  $clock_delay swapMaster [lindex $best 1]
+  puts $clock_table [format "clock delay %s: flops' mean %.1f ps SS, %.1f ps FF against %.1f and %.1f, off by %.1f ps before, %.1f ps predicted" \
+    [[lindex $best 1] getName] $mean_slow $mean_fast {*}$clock_mean_aim $miss_before [lindex $best 0]]
+}
+
 # A cell that changed its threshold voltage alone keeps its outline.
 proc outline {master_name} { regsub {_(R|L|SL)$} $master_name "" }
 
@@ -486,15 +535,36 @@ while 1 {
 }
 
 # RESULT ON NEW EXTRACTION
-# An SRAM pin that the new wires moved past the tolerance gets the threshold
-# voltages of its gate and the gate's driver, or of its buffer, chosen again,
-# and then those of its shared branch, if it has one.
+# The clock delay buffer's threshold voltage is chosen again, now that its
+# wires are extracted. Then an SRAM pin that the new wires moved past the
+# tolerance gets the threshold voltages of its gate and the gate's driver, or
+# of its buffer, chosen again, and then those of its shared branch, if it has
+# one.
 # Their outlines stay, so no wire changes, and the layout is written once
 # more. A pin still outside the tolerance at either corner stops the flow
 # (below).
 puts $clock_table [format "flop mean late arrival after: %.1f ps SS, %.1f ps FF" $target_slow $target_fast]
 set misses {}
 set trims 0
+set delay_trimmed 0
+if {$clock_delay ne ""} {
+  set mean_slow $target_slow
+  set mean_fast $target_fast
+  set mean_base [lmap pin $mean_sample { list [late_arrival $pin func_slow] [late_arrival $pin func_fast] }]
+  set master_was [$clock_delay getMaster]
+  set best [list [mean_miss] $master_was]
+  foreach master [flavours $master_was] {
+    $clock_delay swapMaster $master
+    set miss [mean_miss]
+    if {$miss < [lindex $best 0]} { set best [list $miss $master] }
+  }
+  $clock_delay swapMaster [lindex $best 1]
+  if {[lindex $best 1] ne $master_was} { set delay_trimmed 1 }
+  set target_slow [flop_mean $flop_pins func_slow]
+  set target_fast [flop_mean $flop_pins func_fast]
+  puts $clock_table [format "clock delay %s: flops' mean %.1f ps SS, %.1f ps FF against %.1f and %.1f" \
+    [[$clock_delay getMaster] getName] $target_slow $target_fast {*}$clock_mean_aim]
+}
 set actions {}
 foreach pin $sram_pins {
   set driver [own_driver $pin]
@@ -505,6 +575,7 @@ foreach pin $sram_pins {
   }
 }
 incr trims [size_branches 0]
+incr trims $delay_trimmed
 foreach pin $sram_pins {
   set action [expr {[dict exists $actions [get_full_name $pin]] ? [dict get $actions [get_full_name $pin]] : ""}]
   set slow [late_arrival $pin func_slow]

@@ -62,6 +62,13 @@ set gate_fanout 400            ;# flops for each copy of a clock gate
 set setup_margin 20            ;# ps, extraction reads the spine about 30 ps slower than the global routes
 set hold_margin 5              ;# ps
 
+# CLOCK ARRIVAL
+# The west and east budgets count from the flops' mean clock arrival, so the
+# post-route stage keeps it where release 1.1 had it: the mean late arrival
+# of the top's flops in release 1.1's layout (run 14's ECO on run 11, with its
+# extracted parasitics), at SS and FF.
+set clock_mean_aim {381.8 238.9}
+
 # SRAM CLOCK GATES
 set sram_gate_cells {ICGx5 ICGx4DC ICGx6p67DC ICGx8DC} ;# each in R, L and SL
 set sram_gate_cell ICGx6p67DC_ASAP7_75t_SL ;# until sized
