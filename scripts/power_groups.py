@@ -17,10 +17,11 @@ INSTANCE_COLUMNS = ("instance", "cell", "internal_w", "switching_w", "leakage_w"
 
 # Sign-off counts a buffer as clock tree when it drives only clock pins. By
 # name that is the tree builder's buffers, the delay buffers that the top's
-# clock balance puts in front of the engines' pins, and the drivers of the
-# SRAM clock gates. Any other buffer on a clock shows as a difference against
+# clock balance puts in front of the engines' pins, the post-route stage's
+# delay buffer ahead of the tree's root, and the drivers of the SRAM clock
+# gates. Any other buffer on a clock shows as a difference against
 # sign-off's groups, which fails the run.
-CLOCK_TREE_NAME = re.compile(r"^(clkbuf|clock_pad|sram_gate_driver)")
+CLOCK_TREE_NAME = re.compile(r"^(clkbuf|clock_pad|clock_delay|sram_gate_driver)")
 
 ENABLE_SUFFIXES = ("ce_in", "en_in")  # clk with ce_in, rclk with ren_in, wclk with wen_in
 FULL_RATE = 0.001  # a clock pin within 0.1% of its port's rate runs free
