@@ -30,7 +30,9 @@ Top tree
 --------
 
 ``clk`` enters the top on M5 at the centre of the south channel and runs north
-unbuffered to a ``BUFx16f_ASAP7_75t_SL`` root in the spine. The tree is built
+unbuffered to a ``BUFx16f_ASAP7_75t_SL`` root in the spine (from release 1.2,
+to a delay buffer beside the root: section Clock arrival at the top's
+registers). The tree is built
 from ``BUFx12f_ASAP7_75t_SL`` (401 buffers), 11 to 13 stages to a flop, with
 19 clock-gate cells in the tree, originals and copies. The nine clock pins of the eight top macros are sinks of the
 tree. The four engine clock pins are padded (9 pad buffers) so that the middle
@@ -108,13 +110,13 @@ Gates and buffers slow down 1.7 to 2.0 times from FF to SS and the tree's nets
 cannot land on the mean at both corners, which is why the gate drives the pin
 with no buffer after it.
 
-Arrivals of release 1.2, flat on run 20's extracted parasitics
+Arrivals of release 1.2, flat on run 22's extracted parasitics
 (``doc/clock_arrival.rst``):
 
 =====================================  =====  =====  =====
 figure                                 SS     FF     limit
 =====================================  =====  =====  =====
-insertion, every ``clk`` sink          390.0  257.1  650
+insertion, every ``clk`` sink          402.5  264.4  650
 skew across both levels                49.8   42.7   120
 skew in an engine, SRAMs included      23.2   16.8   60
 worst engine SRAM pin from the mean    2.9    2.1    5
@@ -138,10 +140,30 @@ ps at SS and macro 0 by 0.1 ps at FF. The branch's leaves sit a buffer level
 higher than in 1.1, whose flops arrived 12 ps later, and the long wire to the
 left-halo store tracks the corners apart from the cells. The miss is listed as
 open (``sram_clock_balance``), with the attempts in
-``runs/r17_sram_clock_gates.rst`` and ``runs/r20_top_rebuild.rst``.
+``runs/r17_sram_clock_gates.rst``, ``runs/r20_top_rebuild.rst`` and
+``runs/r22_top_rebuild.rst``. The last of these records scratch trials that
+gave each of the five pins a copy of the gate of its own: the branch went,
+but a weight macro's pin then ended 9.6 ps late, and that structure was not
+kept.
+
+Clock arrival at the top's registers (release 1.2)
+--------------------------------------------------
+
+The west and east budgets count from the mean clock arrival at the top's
+registers, so release 1.2 keeps it at release 1.1's. The 1.2 tree alone
+brought it 12.3 ps earlier at SS and 6.0 ps earlier at FF (run 20). The
+post-route stage therefore puts one delay buffer (``BUFx2_ASAP7_75t_SL`` in
+run 22) between the ``clk`` port and the root buffer, beside the root, sized
+so that the flops' mean late arrival lands nearest 1.1's at SS and FF
+(``clock_mean_aim`` in ``flow/nlf_top/settings.tcl``, section CLOCK ARRIVAL of
+``flow/eco.tcl``). It delays every sink alike, so skew, the SRAM pins'
+offsets and every path within the block stay as they were. In run 22 the
+flops' mean is 382.0 ps at SS and 240.2 ps at FF, against 381.8 and 238.9 ps
+in 1.1. The insertion comes to 402.5 and 264.4 ps, against 408.6 and
+260.5 ps in 1.1.
 
 The enable of every SRAM gate comes straight from its flop and keeps +262.6 ps
-(engine, run 17) and +421.9 ps (top, run 20) of setup to the gate at SS. The gates' test
+(engine, run 17) and +422.3 ps (top, run 22) of setup to the gate at SS. The gates' test
 enable is ``scan_en``, so in ``shift`` every macro is clocked in every cycle,
 as in release 1.1.
 

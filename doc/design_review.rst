@@ -207,7 +207,7 @@ D6    minor     "No change around it" needs the top's clock   Pins, pin order an
                 engine digests) would fail on a new build.
 ====  ========  ============================================  ============================================  ============================================
 
-Where the build of runs 17 to 21 leaves them:
+Where the build of runs 17 to 23 leaves them:
 
 - D1, D3, D4 and D5 are met as the table says; D3's check runs in the second
   bench (Izoard-NLF verification, section Release 1.2).
@@ -215,7 +215,10 @@ Where the build of runs 17 to 21 leaves them:
   top, two line-store pins, which hang behind a copy of the distributor's
   gate and not behind SRAM gates, end 5.3 ps (SS) and 5.1 ps (FF) from it,
   and the row ``sram_clock_balance`` in ``tb/pending`` stays open
-  (``runs/r20_top_rebuild.rst``).
-- D6: the pins, pin order and outline of both levels are 1.1's. The top's
-  insertion is 390.0 ps at SS against 1.1's 408.6 ps (run 20), and sign-off's
-  clock arrival figure 343.5 against 355.2 ps (runs 21 and 16); both are open.
+  (``runs/r20_top_rebuild.rst``, ``runs/r22_top_rebuild.rst``).
+- D6: the pins, pin order and outline of both levels are 1.1's. A delay
+  buffer ahead of the top's tree brings sign-off's clock arrival figure to
+  355.3 ps at SS and 225.5 ps at FF, against 1.1's 355.2 and 224.1 ps (runs
+  23 and 16). The insertion is 402.5 and 264.4 ps, against 1.1's 408.6 and
+  260.5 ps (runs 22 and 15): one delay cannot restore both the mean and the
+  latest arrival, and the flow holds the mean, from which the budgets count.

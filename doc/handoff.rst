@@ -28,14 +28,14 @@ engine parasitics   ``nlf_engine/nlf_engine_SS.spef``,   ``flow/final.tcl``, one
 engine constraints  ``nlf_engine/nlf_engine.func.sdc``,  ``flow/final.tcl`` from                        run 17
                     ``.shift.sdc``                       ``constraints/nlf_engine.{func,shift}.sdc``
 engine layout       ``nlf_engine/nlf_engine.gds``        ``flow/gds.py``                                run 17
-top layout          ``nlf_top/nlf_top.gds``              ``flow/gds.py``, with the engine's GDS merged  run 20
-top placement       ``nlf_top/nlf_top.def``              ``flow/final.tcl``                             run 20
-top netlist         ``nlf_top/nlf_top.v``                ``flow/final.tcl``                             run 20
-top parasitics      ``nlf_top/nlf_top_SS.spef``,         ``flow/final.tcl``, one extraction             run 20
+top layout          ``nlf_top/nlf_top.gds``              ``flow/gds.py``, with the engine's GDS merged  run 22
+top placement       ``nlf_top/nlf_top.def``              ``flow/final.tcl``                             run 22
+top netlist         ``nlf_top/nlf_top.v``                ``flow/final.tcl``                             run 22
+top parasitics      ``nlf_top/nlf_top_SS.spef``,         ``flow/final.tcl``, one extraction             run 22
                     ``_TT.spef``, ``_FF.spef``
-top constraints     ``nlf_top/nlf_top.func.sdc``,        ``flow/final.tcl`` from                        run 20
+top constraints     ``nlf_top/nlf_top.func.sdc``,        ``flow/final.tcl`` from                        run 22
                     ``.shift.sdc``                       ``constraints/nlf_top.{func,shift}.sdc``
-top bump sites      ``nlf_top/nlf_top.bumps.txt``        ``flow/nlf_top/pdn.tcl``                       run 20
+top bump sites      ``nlf_top/nlf_top.bumps.txt``        ``flow/nlf_top/pdn.tcl``                       run 22
 ==================  ===================================  =============================================  =====
 
 Release 1.1 views
@@ -127,8 +127,8 @@ path is a register of the top, that is the slack difference itself. Where it is
 a chip port, as for ``scan_in`` and ``scan_out``, the slack also carries the
 port's budget, which counts from the mean clock arrival at the level's
 registers. With the engines as views that mean covers the top's registers only:
-in run 20 it lies 2.3 ps earlier at SS and 1.9 ps earlier at FF than the mean
-over both levels (369.5 against 371.8 ps, and 232.9 against 234.8 ps, from
+in run 22 it lies 2.3 ps earlier at SS and 1.9 ps earlier at FF than the mean
+over both levels (382.0 against 384.3 ps, and 240.2 against 242.1 ps, from
 ``doc/clock_arrival.rst``).
 For these paths we compare the same chip port in both runs at the engine pin
 (the required time for an input, the arrival for an output), which leaves the

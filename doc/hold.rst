@@ -80,18 +80,25 @@ Release 1.2
 
 The gated SRAM pins of the engines land within 2.9 ps of their level's flop
 mean at SS and 2.1 ps at FF (run 17), and the top's within 5.3 ps and 5.1 ps
-(run 20), so the macro inputs need no more hold delay than in 1.1. Hold is
-closed by the same three steps. Figures of runs 17 (engine) and 20 (top), from
+(runs 20 and 22), so the macro inputs need no more hold delay than in 1.1. Hold is
+closed by the same three steps. Figures of runs 17 (engine) and 22 (top), from
 the stage records and ``make check-hold-slvt``:
 
 ==============  ========================  ========================  ==========
 level           functional                scan shift                in all
 ==============  ========================  ========================  ==========
 ``nlf_engine``  1,548 cells, 133.4 um2    820 cells, 64.4 um2       3.41%
-``nlf_top``     1,366 cells, 113.7 um2    1,763 cells, 133.9 um2    2.83%
+``nlf_top``     1,371 cells, 114.1 um2    1,764 cells, 133.9 um2    2.83%
 ==============  ========================  ========================  ==========
 
 Worst hold slack at FF is +9.6 ps in the engine, +8.4 ps at the top and
 +8.4 ps flat, in both modes. The flat engine border keeps at least +36.0 ps
-at FF in ``func`` and +26.9 ps in ``shift``, above the 20 ps budgets.
-Sign-off gives the top +8.3 ps (run 21).
+at FF in ``func`` and +26.8 ps in ``shift``, above the 20 ps budgets.
+Sign-off gives the top +8.3 ps (runs 21 and 23).
+
+The top's delay buffer ahead of its tree (Izoard-NLF clock distribution,
+section Clock arrival at the top's registers) brings the mean clock arrival at
+its registers back to release 1.1's. Sign-off reads 355.3 ps at SS, 270.4 ps
+at TT and 225.5 ps at FF (run 23), against 355.2, 269.3 and 224.1 ps for 1.1
+(run 16). A neighbour that budgeted its hold against 1.1's arrivals loses at
+most 1.4 ps of its margin.

@@ -147,12 +147,13 @@ by the flow and fits where release 1.1 fits:
   floorplan places every pin from a table written from the 1.1 layouts, and
   ``doc/pins_top.rst`` and ``doc/pins_engine.rst`` come out unchanged.
 - The function and every port's budget are those of 1.1. The west and east
-  budgets count from the mean clock arrival at the registers, and the 1.2 top's
-  clock arrives earlier than 1.1's: sign-off's clock arrival figure is 343.5
-  against 355.2 ps at SS and 218.5 against 224.1 ps at FF (runs 21 and 16), and
-  the insertion 390.0 against 408.6 ps at SS (run 20). A parent that balances
-  its tree to the top's clock pin sees the ports' timing move by up to 11.7 ps
-  at SS. This is open (Izoard-NLF releases, section Release 1.2).
+  budgets count from the mean clock arrival at the registers, which a delay
+  buffer ahead of the 1.2 top's tree keeps at 1.1's: sign-off's clock arrival
+  figure is 355.3 against 355.2 ps at SS and 225.5 against 224.1 ps at FF
+  (runs 23 and 16). A parent that balances its tree to the top's clock pin
+  sees the ports' timing move by at most 1.4 ps. The insertion, the latest
+  sink, is 402.5 against 408.6 ps at SS and 264.4 against 260.5 ps at FF
+  (runs 22 and 15).
 - The bump sites, the supply grid and the abutment budgets are unchanged.
 - The engine's views change with its new netlist and layout: a parent that
   times the top with the engines as cells takes the 1.2 LEF and Liberty

@@ -128,8 +128,8 @@ The plan expects about 38 mW an engine and about 195 mW in all. The estimate
 leaves 4.8 mW of the engine's goal and 19.6 mW of the top's for what it does
 not count.
 
-The engine's measured figure is sign-off run 18's and the top's is run 21's,
-both within their goals. ``make power-tables`` with ``POWER_ENGINE_GATED`` and
+The engine's measured figure is sign-off run 18's and the top's is run 23's
+(188.29 mW, as in run 21), both within their goals. ``make power-tables`` with ``POWER_ENGINE_GATED`` and
 ``POWER_TOP_GATED`` set to those runs (``build/signoff/nlf_engine`` and
 ``build/signoff/nlf_top``) fills the "gated, measured" column of both
 generated tables. It sums the clock-pin power of the same macro instances,

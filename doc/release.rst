@@ -27,7 +27,7 @@ configuration ``nlf_top_eco``, the ECO checks, the 1.0 engine digests and the
 patches in ``eco/``) is no longer on ``main``. Each engine SRAM and each weight
 macro is clocked through a gate of its own, only in the cycles of its chip
 enable (Izoard-NLF specification, section SRAM clock gating). The layouts are
-those of run 17 (engine) and run 20 (top), with the pins and outline of
+those of run 17 (engine) and run 22 (top), with the pins and outline of
 release 1.1.
 
 Sign-off
@@ -37,12 +37,15 @@ Sign-off
 level           verdict                           run     record
 ==============  ================================  ======  ====================================
 ``nlf_engine``  SIGNOFF PASS, 28 checks           18      ``runs/r18_engine_signoff.rst``
-``nlf_top``     SIGNOFF PASS, 29 checks           21      ``runs/r21_top_signoff.rst``
+``nlf_top``     SIGNOFF PASS, 29 checks           23      ``runs/r23_top_signoff.rst``
 ==============  ================================  ======  ====================================
 
 The top's first sign-off of 1.2 (run 19) failed ``rtl`` on a clock-gate copy
 that the flow had sized to ``ICGx6p67DC``; the flow now keeps such copies to
-the plain gate cells, and the top was routed again (run 20).
+the plain gate cells, and the top was routed again (run 20) and signed off
+(run 21). Run 22 added a delay buffer ahead of the top's tree, which brings
+the clock arrival at its registers back to 1.1's, and run 23 signed that
+layout off.
 
 Figures
 ~~~~~~~
@@ -51,19 +54,20 @@ Figures
 figure                                1.1                    1.2                    run
 ====================================  =====================  =====================  ======
 power on the workload, engine         71.2 mW                36.7 mW (goal 42)      18
-power on the workload, top in all     337.2 mW               188.3 mW (goal 210)    21
-setup slack at SS, engine / top       +12.2 / +56.2 ps       +14.3 / +69.2 ps       18, 21
-hold slack, engine / top              +9.2 / +8.8 ps         +9.5 / +8.3 ps         18, 21
-flat setup at SS / hold at FF         +9.9 / +9.0 ps         +10.5 / +8.4 ps        20
-clock insertion, SS / FF              408.6 / 260.5 ps       390.0 / 257.1 ps       20
-top clock arrival by sign-off, SS     355.2 ps               343.5 ps               21
-skew across both levels, SS / FF      55.9 / 38.4 ps         49.8 / 42.7 ps         20
-skew in an engine, SS / FF            19.9 / 12.7 ps         23.2 / 16.8 ps         20
-hold buffers, engine / top            3.5% / 3.08%           3.41% / 2.83%          17, 20
-SLVT cells, engine / top              12.2% / 7.46%          14.82% / 7.89%         17, 20
+power on the workload, top in all     337.2 mW               188.3 mW (goal 210)    23
+setup slack at SS, engine / top       +12.2 / +56.2 ps       +14.3 / +68.1 ps       18, 23
+hold slack, engine / top              +9.2 / +8.8 ps         +9.5 / +8.3 ps         18, 23
+flat setup at SS / hold at FF         +9.9 / +9.0 ps         +10.5 / +8.4 ps        22
+clock insertion, SS / FF              408.6 / 260.5 ps       402.5 / 264.4 ps       22
+top clock arrival by sign-off, SS     355.2 ps               355.3 ps               23
+top clock arrival by sign-off, FF     224.1 ps               225.5 ps               23
+skew across both levels, SS / FF      55.9 / 38.4 ps         49.8 / 42.7 ps         22
+skew in an engine, SS / FF            19.9 / 12.7 ps         23.2 / 16.8 ps         22
+hold buffers, engine / top            3.5% / 3.08%           3.41% / 2.83%          17, 22
+SLVT cells, engine / top              12.2% / 7.46%          14.82% / 7.89%         17, 22
 static drop, engine share             0.33% (VSS)            0.33% (VDD)            18
-static drop, top share                1.54%                  0.90%                  21
-mutants, top, all / control           96.7% / 90.0%          96.7% / 90.0%          21
+static drop, top share                1.54%                  0.90%                  23
+mutants, top, all / control           96.7% / 90.0%          96.7% / 90.0%          23
 block period and latency x columns    387,560 / 1,083,368    the same               bench
 ====================================  =====================  =====================  ======
 
@@ -76,19 +80,24 @@ Builds from a clean clone
 A run of the test command on a clean clone of commit ``8e85e5b``, with an empty
 home, rebuilt the engine of run 17 and the top of run 20 to the same DEF and
 netlist, byte for byte, and passed every step in about 61 minutes, with the
-top's sign-off (run 21) running beside it for most of that time. The commits
-after it change documents and the run table only. A whole ``make signoff``
-was not run on a clean clone for 1.2.
+top's sign-off (run 21) running beside it for most of that time. Commit
+``4a95c9b`` then changed the post-route stage (run 22), and no clean clone of
+it or of later commits was built. A whole ``make signoff`` was not run on a
+clean clone for 1.2.
 
 Open items
 ~~~~~~~~~~
 
 - Two line-store clock pins end 5.3 ps (SS) and 5.1 ps (FF) after the top's
   flop mean, against the flow's 5 ps rule (``tb/pending``,
-  ``sram_clock_balance``; ``runs/r20_top_rebuild.rst``).
-- The top's clock insertion came out 18.6 ps shorter at SS than in 1.1
-  (390.0 against 408.6 ps), and sign-off's clock arrival figure 11.7 ps
-  earlier (343.5 against 355.2 ps); the plan asked for both to stay.
+  ``sram_clock_balance``; ``runs/r20_top_rebuild.rst``,
+  ``runs/r22_top_rebuild.rst``). While the row is open,
+  ``signoff run --release`` was not run at either level.
+- The top's clock arrival by sign-off is 1.1's within 1.4 ps (run 23), but its
+  insertion is 6.1 ps shorter at SS and 3.9 ps longer at FF than 1.1's
+  (402.5 against 408.6 ps, and 264.4 against 260.5 ps; runs 22 and 15). The
+  plan asked for both to stay; the flow holds the mean arrival, from which the
+  budgets count.
 - The check of the gated SRAMs runs in the second bench, which does not count
   at a release, and it does not see an enable widened while a block is in
   flight (engine mutant 9 survives).

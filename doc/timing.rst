@@ -43,18 +43,18 @@ refuses such a run.
 Results
 ~~~~~~~
 
-The figures below are from the routed and extracted top of run 20 against the
+The figures below are from the routed and extracted top of run 22 against the
 routed and extracted engine of run 17 (release 1.2), with ``make analysis``.
 
 =============  ==========  ===========  ===========  ===========  ==========  ==========
 scene          check       flat WNS     in engines   in the top   border      by level
 =============  ==========  ===========  ===========  ===========  ==========  ==========
-func SS        setup       10.5         10.5         65.8         135.1       10.5, 63.6
+func SS        setup       10.5         10.5         64.7         135.6       10.5, 62.4
 func SS        hold        25.4         28.6         25.4         94.0        25.9, 25.4
 func FF        hold        8.4          9.6          8.4          36.0        9.6, 8.4
-shift SS       setup       2239.8       over 200     over 200     over 200    2923.5, 2744.3
-shift SS       hold        25.4         28.6         25.4         73.4        25.9, 25.4
-shift FF       hold        8.4          9.6          8.4          26.9        9.6, 8.4
+shift SS       setup       2238.6       over 200     over 200     over 200    2923.5, 2731.7
+shift SS       hold        25.4         28.6         25.4         72.2        25.9, 25.4
+shift FF       hold        8.4          9.6          8.4          26.8        9.6, 8.4
 =============  ==========  ===========  ===========  ===========  ==========  ==========
 
 All figures are in ps. The last column gives each level's own slack from its
@@ -62,7 +62,7 @@ All figures are in ps. The last column gives each level's own slack from its
 Flat setup inside the engines equals the engine's own, and the border paths keep
 over 130 ps of setup, so the 60/40 split of the engine ports leaves room on both
 sides. Hold at FF has the thinnest margin, 8.4 ps at the top's own registers,
-and the border keeps at least 26.9 ps, above the 20 ps that each side budgets.
+and the border keeps at least 26.8 ps, above the 20 ps that each side budgets.
 Release 1.0's runs 9 and 11 gave 9.9 ps of flat setup at SS and 9.0 ps of hold
 at FF.
 
@@ -85,7 +85,7 @@ all of them at both levels (limit 120 ps).
 
 .. include:: clock_arrival.rst
 
-On run 20 every limit of the table is met at both corners: insertion is 390.0
+On run 22 every limit of the table is met at both corners: insertion is 402.5
 ps at SS, the skew inside an engine 23.2 ps with its ten SRAMs, and the skew
 across both levels 49.8 ps. The flow's own rule that each SRAM pin lands within
 5 ps of its level's flop mean is missed at the top by two line-store pins (5.3

@@ -579,8 +579,10 @@ With the check in the design bench, its eleven runs took 31.9 to 35.8 s against
 27.5 to 31.2 s without, on a loaded machine, under the 40 s limit. In the
 second bench, where it now runs, its cost was not measured on its own. The
 top's sign-off gives the design bench's RTL simulation as 32.2 s for release
-1.2 (run 21) against 28.4 s for 1.1 (run 16). What part of the rise the 44
-SRAM clock gates take was not measured.
+1.2 (run 21) and 35.1 s (run 23, with flat timing and other checks running
+during the bench), against 28.4 s for 1.1 (run 16). What part of the rise the
+44 SRAM clock gates take was not measured, and no run on a quiet machine was
+made.
 
 Not covered in 1.2
 ~~~~~~~~~~~~~~~~~~

@@ -28,6 +28,10 @@ run    level and stage           setup WNS   TNS        hold    GR       DRC    
 17     top 1.2, route, ECO       +68.1       0          +8.3    none     0         55355  9142
 18     engine 1.2, sign-off      +14.3       0          +9.5    --       0         37648  5803
 19     top 1.2, sign-off         passed      --         passed  --       --        55355  --
+20     top 1.2, route, ECO       +63.6       0          +8.4    none     0         54850  9091
+21     top 1.2, sign-off         +69.2       0          +8.3    --       0         54850  8766
+22     top 1.2, route, ECO       +62.4       0          +8.4    none     0         54857  9091
+23     top 1.2, sign-off         +68.1       0          +8.3    --       0         54857  8766
 =====  ========================  ==========  =========  ======  =======  ========  =====  ================
 
 Hold is the worst of SS and FF. Sign-off rows take their figures from the
@@ -37,7 +41,8 @@ over the adjusted capacity, which still have free tracks. Run 10 rebuilt only
 the power grid of run 8's routed top, for the static drop. Runs 14 to 16 are
 release 1.1: run 14 is the ECO stage on run 11's routed top, and run 15 gives
 flat timing over both levels. Runs 17 to 19 are release 1.2, a new build of
-both levels with gated SRAM clocks.
+both levels with gated SRAM clocks. Runs 20 to 23 route and sign off the
+1.2 top again.
 
 Records
 -------
@@ -66,4 +71,6 @@ run  record                                      decided
 19   ``r19_top_signoff.rst``                     1.2 top not signed off: ``rtl`` fails
 20   ``r20_top_rebuild.rst``                     plain gate copies, SRAM branch sized whole
 21   ``r21_top_signoff.rst``                     1.2 top signed off at 188.3 mW
+22   ``r22_top_rebuild.rst``                     delay buffer at the root: 1.1's arrival
+23   ``r23_top_signoff.rst``                     1.2 top signed off with 1.1's arrival
 ===  ==========================================  ==================================

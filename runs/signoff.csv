@@ -18,20 +18,20 @@ nlf_top,bench_block_cycles,48445
 nlf_top,bench_latency_cycles,135421
 nlf_top,bench_mac_columns,8
 nlf_top,block_cycles_x_columns,387560
-nlf_top,cell_area_um2,8765.58
+nlf_top,cell_area_um2,8766.09
 nlf_top,core_area_um2,165029
 nlf_top,die_area_um2,173643
 nlf_top,excepted_endpoints,16324
 nlf_top,exceptions,25
-nlf_top,hold_slack_ns,0.008323
+nlf_top,hold_slack_ns,0.008322
 nlf_top,latency_cycles_x_columns,1.08337e+06
 nlf_top,max_delays_ns,10.7407
 nlf_top,period_ns,0.7407
-nlf_top,power_mw,188.292
-nlf_top,setup_slack_ns,0.069209
+nlf_top,power_mw,188.289
+nlf_top,setup_slack_ns,0.068084
 nlf_top,synth_cells,39411
 nlf_top,timed_endpoints,68712
-nlf_top,wire_length_um,926583
+nlf_top,wire_length_um,926628
 nlf_top_eco,bench_block_cycles,48445
 nlf_top_eco,bench_latency_cycles,135421
 nlf_top_eco,bench_mac_columns,8

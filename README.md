@@ -22,7 +22,7 @@ Release 1.1 added a per-block filter-off (west bit 95 `off`, enabled by
 | release | level | sign-off | run | layout |
 |---|---|---|---|---|
 | 1.2 | `nlf_engine` | SIGNOFF PASS, 28 checks | run 18 | run 17, flow at `202cf08` |
-| 1.2 | `nlf_top` | SIGNOFF PASS, 29 checks | run 21 | run 20, flow at `7f5ca0b` |
+| 1.2 | `nlf_top` | SIGNOFF PASS, 29 checks | run 23 | run 22, flow at `4a95c9b` |
 | 1.1 | `nlf_top_eco` | SIGNOFF PASS, 30 checks | run 16 on run 14's layout | ECO of run 11's top |
 | 1.0 and 1.1 | `nlf_engine` | SIGNOFF PASS, 28 checks | run 12 on run 9's layout | flow at `e5550d1` |
 | 1.0 | `nlf_top` | SIGNOFF PASS, 29 checks | run 13 on run 11's layout | flow at `e5550d1` |
@@ -46,28 +46,28 @@ and is an estimate.
 
 ### Release 1.2
 
-Layouts of run 17 (engine, flow at `202cf08`) and run 20 (top, flow at
-`7f5ca0b`), 8 threads; sign-off runs 18 (engine) and 21 (top).
+Layouts of run 17 (engine, flow at `202cf08`) and run 22 (top, flow at
+`4a95c9b`), 8 threads; sign-off runs 18 (engine) and 23 (top).
 
 | target | limit | 1.1 | 1.2 | run |
 |---|---|---|---|---|
 | power on the workload, engine | 42 mW (goal) | 71.2 mW | 36.7 mW | 12, 18 |
-| power on the workload, top with its engines | 210 mW (goal) | 337.2 mW | 188.3 mW | 16, 21 |
-| core clock, setup at SS | 740.7 ps | engine +12.2 ps, top +56.2 ps (sign-off) | engine +14.3 ps, top +69.2 ps (sign-off), flat +10.5 ps | 12, 16, 18, 21, 20 |
-| hold at FF | 0 | engine +9.2 ps, top +8.8 ps (sign-off) | engine +9.5 ps, top +8.3 ps (sign-off), flat +8.4 ps | 12, 16, 18, 21, 20 |
-| SRAM clock pins from their level's flop mean | 5 ps (the flow's rule) | within 5 ps | engine within 2.9 ps; top 5.3 ps at SS and 5.1 ps at FF on two line-store pins (open), all others within 4.8 ps | 17, 20 |
-| clock insertion at SS and FF | 650 ps | 408.6 and 260.5 ps | 390.0 and 257.1 ps | 20, `make analysis` |
-| the top's clock arrival by sign-off (`clock_arrival_clk_func_SS_ns` and `_FF_ns`) | that of 1.1 (plan) | 355.2 and 224.1 ps | 343.5 and 218.5 ps (open) | 16, 21 |
-| skew in an engine, SRAMs included, at SS | 60 ps (plan 40) | 19.9 ps | 23.2 ps | 20 |
-| skew over both levels at SS | 120 ps (plan 90) | 55.9 ps | 49.8 ps | 20 |
-| hold buffers, engine and top | 7% of cell area (plan 5%) | 3.5% and 3.08% | 3.41% and 2.83% | 17, 20 |
-| SLVT cells, engine and top | 32% | 12.2% and 7.46% | 14.82% and 7.89% | 17, 20 |
-| IR drop, engine and top | 0.5% and 2.5% | 0.33% and 1.54% | 0.33% and 0.90% | 18, 21 |
+| power on the workload, top with its engines | 210 mW (goal) | 337.2 mW | 188.3 mW | 16, 23 |
+| core clock, setup at SS | 740.7 ps | engine +12.2 ps, top +56.2 ps (sign-off) | engine +14.3 ps, top +68.1 ps (sign-off), flat +10.5 ps | 12, 16, 18, 23, 22 |
+| hold at FF | 0 | engine +9.2 ps, top +8.8 ps (sign-off) | engine +9.5 ps, top +8.3 ps (sign-off), flat +8.4 ps | 12, 16, 18, 23, 22 |
+| SRAM clock pins from their level's flop mean | 5 ps (the flow's rule) | within 5 ps | engine within 2.9 ps; top 5.3 ps at SS and 5.1 ps at FF on two line-store pins (open), all others within 4.8 ps | 17, 22 |
+| clock insertion at SS and FF | 650 ps | 408.6 and 260.5 ps | 402.5 and 264.4 ps | 22, `make analysis` |
+| the top's clock arrival by sign-off (`clock_arrival_clk_func_SS_ns` and `_FF_ns`) | that of 1.1 (plan) | 355.2 and 224.1 ps | 355.3 and 225.5 ps | 16, 23 |
+| skew in an engine, SRAMs included, at SS | 60 ps (plan 40) | 19.9 ps | 23.2 ps | 22 |
+| skew over both levels at SS | 120 ps (plan 90) | 55.9 ps | 49.8 ps | 22 |
+| hold buffers, engine and top | 7% of cell area (plan 5%) | 3.5% and 3.08% | 3.41% and 2.83% | 17, 22 |
+| SLVT cells, engine and top | 32% | 12.2% and 7.46% | 14.82% and 7.89% | 17, 22 |
+| IR drop, engine and top | 0.5% and 2.5% | 0.33% and 1.54% | 0.33% and 0.90% | 18, 23 |
 | block period and latency x columns | 704,000 and 2,112,000 | 387,560 and 1,083,368 | the same | bench `workload` |
-| mutants, all and control | 85%, 70% | engine 96.7%, 75%; top 96.7%, 90.0% | engine 96.7%, 75.0%; top 96.7%, 90.0% | 18, 21 |
-| pins and outline | those of 1.1 | | equal (`doc/pins_*.rst` unchanged) | 17, 20 |
-| engine views against flat timing | 10 ps | within 3.6 ps setup, 1.3 ps hold (1.0) | within 1.6 ps setup, 0.5 ps hold | 17, 20, `make handoff` |
-| equivalence | | | routed engine and top equal to their RTL (sign-off `rtl` and `equiv` at both levels; the equivalence checker on run 20's top, `make eq-top`) | 18, 21, 20 |
+| mutants, all and control | 85%, 70% | engine 96.7%, 75%; top 96.7%, 90.0% | engine 96.7%, 75.0%; top 96.7%, 90.0% | 18, 23 |
+| pins and outline | those of 1.1 | | equal (`doc/pins_*.rst` unchanged) | 17, 22 |
+| engine views against flat timing | 10 ps | within 3.6 ps setup, 1.3 ps hold (1.0) | within 1.6 ps setup, 0.5 ps hold | 17, 22, `make handoff` |
+| equivalence | | | routed engine and top equal to their RTL (sign-off `rtl` and `equiv` at both levels; the equivalence checker on run 22's top, `make eq-top`) | 18, 23, 22 |
 
 ### Release 1.0
 
@@ -125,7 +125,7 @@ at commit `c393d29` and rebuilt to the same files from a clean clone of
 The specification estimated 62,000 cells an engine and 30,000 at the top,
 about 280,000 in all. In release 1.2 synthesis gives 32,992 cells an engine
 and 39,411 at the top, and the routed levels hold 37,648 cells (run 17) and
-54,850 cells (run 20). The engine comes out at about half the estimate at the same
+54,857 cells (run 22). The engine comes out at about half the estimate at the same
 eight MAC columns (run 1 gives the breakdown). More columns would bring it
 closer, but MAC_COLUMNS = 8 is the nearest width to the estimate that the
 memory plan allows: two 64 x 256 weight macros give 512 bits a cycle, which is
@@ -137,19 +137,21 @@ and which the bench runs in CI.
 
 - Release 1.2: two of the top's SRAM clock pins miss the flow's 5 ps rule,
   line-store macro 2 with 5.3 ps at SS and macro 0 with 5.1 ps at FF
-  (`tb/pending`, key `sram_clock_balance`; run 20). The line-store and
-  left-halo pins share one branch behind a copy of the distributor's clock
-  gate, whose leaves sit a buffer level higher than in 1.1 because the 1.2
-  top's flops arrive 12 ps earlier. Five attempts in runs 17 and 20 brought
-  the branch from 14 ps to 5.3 ps. Sign-off's own clock checks pass. While
-  the row is open, `signoff run --release` was not run at either level.
-- Release 1.2: the top's clock arrives earlier than in 1.1, against the
-  plan's request that it stay: insertion 390.0 against 408.6 ps at SS (run
-  20), and sign-off's clock arrival figure 343.5 against 355.2 ps at SS and
-  218.5 against 224.1 ps at FF (runs 21 and 16). The port budgets count from
-  that arrival, so the port timing that chip integration reads moves 11.7 ps
-  earlier at SS and 5.6 ps at FF. A delay cell ahead of the tree was only
-  probed, not built (`runs/r20_top_rebuild.rst`, section Root delay).
+  (`tb/pending`, key `sram_clock_balance`; runs 20 and 22). The line-store
+  and left-halo pins share one branch behind a copy of the distributor's
+  clock gate, whose leaves sit a buffer level higher than in 1.1 because the
+  1.2 tree is shallower. Five attempts in runs 17 and 20 brought the branch
+  from 14 ps to 5.3 ps. Scratch trials in run 22 that gave each pin a gate
+  copy of its own removed the branch but left a weight macro's pin 9.6 ps
+  late, and were not kept (`runs/r22_top_rebuild.rst`). Sign-off's own clock
+  checks pass. While the row is open, `signoff run --release` was not run at
+  either level.
+- Release 1.2: a delay buffer ahead of the top's tree brings sign-off's clock
+  arrival figure back to 1.1's, 355.3 against 355.2 ps at SS and 225.5
+  against 224.1 ps at FF (runs 23 and 16), so the port budgets, which count
+  from it, stand where 1.1 had them. The insertion, the latest sink, is not
+  1.1's: 402.5 against 408.6 ps at SS and 264.4 against 260.5 ps at FF (runs
+  22 and 15). The plan asked for both to stay.
 - Release 1.2: sign-off's comparison with the RTL did not match a clock-gate
   copy sized to `ICGx6p67DC` (run 19) and matched it as `ICGx1` or `ICGx5`.
   The flow keeps gate copies to the plain cells. Why the check tells the two
