@@ -403,6 +403,18 @@ proc mean_miss {} {
             abs($::mean_fast + $shift_fast / $count - [lindex $::clock_mean_aim 1]))}
 }
 
+# The delay buffer takes the master that misses least, its own kept on a tie
+proc best_delay {masters} {
+  set best [list [mean_miss] [$::clock_delay getMaster]]
+  foreach master $masters {
+    $::clock_delay swapMaster $master
+    set miss [mean_miss]
+    if {$miss < [lindex $best 0]} { set best [list $miss $master] }
+  }
+  $::clock_delay swapMaster [lindex $best 1]
+  return [lindex $best 0]
+}
+
 if {[info exists clock_mean_aim]} {
   set mean_slow [flop_mean $flop_pins func_slow]
   set mean_fast [flop_mean $flop_pins func_fast]
@@ -415,15 +427,9 @@ if {[info exists clock_mean_aim]} {
   set clock_delay [sta::sta_to_db_inst [insert_buffer -buffer_cell [[lindex $sizes 0] getName] \
     -load_pins [list [sta::db_to_sta_pin [lindex $roots 0]]] \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name clock_delay -net_name clock_delay_net]]
-  set best [list 1e9 ""]
-  foreach master $sizes {
-    $clock_delay swapMaster $master
-    set miss [mean_miss]
-    if {$miss < [lindex $best 0]} { set best [list $miss $master] }
-  }
-  $clock_delay swapMaster [lindex $best 1]
+  set miss [best_delay $sizes]
   puts $clock_table [format "clock delay %s: flops' mean %.1f ps SS, %.1f ps FF against %.1f and %.1f, off by %.1f ps before, %.1f ps predicted" \
-    [[lindex $best 1] getName] $mean_slow $mean_fast {*}$clock_mean_aim $miss_before [lindex $best 0]]
+    [[$clock_delay getMaster] getName] $mean_slow $mean_fast {*}$clock_mean_aim $miss_before $miss]
 }
 
 # A cell that changed its threshold voltage alone keeps its outline.
@@ -552,16 +558,12 @@ if {$clock_delay ne ""} {
   set mean_fast $target_fast
   set mean_base [lmap pin $mean_sample { list [late_arrival $pin func_slow] [late_arrival $pin func_fast] }]
   set master_was [$clock_delay getMaster]
-  set best [list [mean_miss] $master_was]
-  foreach master [flavours $master_was] {
-    $clock_delay swapMaster $master
-    set miss [mean_miss]
-    if {$miss < [lindex $best 0]} { set best [list $miss $master] }
+  best_delay [flavours $master_was]
+  if {[$clock_delay getMaster] ne $master_was} {
+    set delay_trimmed 1
+    set target_slow [flop_mean $flop_pins func_slow]
+    set target_fast [flop_mean $flop_pins func_fast]
   }
-  $clock_delay swapMaster [lindex $best 1]
-  if {[lindex $best 1] ne $master_was} { set delay_trimmed 1 }
-  set target_slow [flop_mean $flop_pins func_slow]
-  set target_fast [flop_mean $flop_pins func_fast]
   puts $clock_table [format "clock delay %s: flops' mean %.1f ps SS, %.1f ps FF against %.1f and %.1f" \
     [[$clock_delay getMaster] getName] $target_slow $target_fast {*}$clock_mean_aim]
 }
