@@ -129,3 +129,8 @@ router violations after the post-route stage    0                       0
 gave EQUIVALENT for the routed top against its RTL. ``make handoff`` wrote 20
 views, and the engine views agree with flat timing within 1.6 ps for setup and
 0.5 ps for hold. The pin tables are unchanged from 1.1.
+
+Commit ``0dbc8f6`` rewrote how the post-route stage picks the delay buffer, as
+one procedure for its first choice and for its threshold voltage on the new
+extraction. Run again from the post-route stage, both levels' post-route
+databases, DEF, netlist and GDS came out byte for byte as in this run.
