@@ -81,9 +81,13 @@ A run of the test command on a clean clone of commit ``8e85e5b``, with an empty
 home, rebuilt the engine of run 17 and the top of run 20 to the same DEF and
 netlist, byte for byte, and passed every step in about 61 minutes, with the
 top's sign-off (run 21) running beside it for most of that time. Commit
-``4a95c9b`` then changed the post-route stage (run 22), and no clean clone of
-it or of later commits was built. A whole ``make signoff`` was not run on a
-clean clone for 1.2.
+``4a95c9b`` then changed the post-route stage (run 22). A second run of the
+test command, on a clean clone of commit ``9b08b03`` with an empty home,
+passed every step in about 53 minutes and rebuilt the engine of run 17 and
+the top of run 22 to the same DEF and netlist, byte for byte. Commit
+``0dbc8f6`` after it rewrote one procedure of the post-route stage, which gave
+both levels the same layouts byte for byte (``runs/r22_top_rebuild.rst``). A
+whole ``make signoff`` was not run on a clean clone for 1.2.
 
 Open items
 ~~~~~~~~~~
