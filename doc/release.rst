@@ -3,9 +3,10 @@ Izoard-NLF releases
 
 Release 1.2 is on ``main``. It gives each engine SRAM and each weight macro a
 clock that runs only in the cycles of its chip enable, for power, with the
-function, pins and outline of release 1.1. Both levels give SIGNOFF PASS, but
-one row stays open in ``tb/pending``, so the release bars
-(``signoff run --release``) were not run and 1.2 has no release commit yet.
+function, pins and outline of release 1.1. Both levels give SIGNOFF PASS. The
+release bars (``signoff run --release``) pass at the top (run 24) and were not
+run at the engine, and one row of the flow's own rules stays open in
+``tb/pending``, so 1.2 has no release commit yet.
 Release 1.1 is commit ``3c24ea3`` and release 1.0 is commit ``2c4f38c``.
 
 ======= ============ ====================================================
@@ -38,6 +39,8 @@ level           verdict                           run     record
 ==============  ================================  ======  ====================================
 ``nlf_engine``  SIGNOFF PASS, 28 checks           18      ``runs/r18_engine_signoff.rst``
 ``nlf_top``     SIGNOFF PASS, 29 checks           23      ``runs/r23_top_signoff.rst``
+``nlf_top``     SIGNOFF PASS, 30 checks,          24      ``runs/r24_top_release.rst``
+                ``--release``
 ==============  ================================  ======  ====================================
 
 The top's first sign-off of 1.2 (run 19) failed ``rtl`` on a clock-gate copy
@@ -95,8 +98,9 @@ Open items
 - Two line-store clock pins end 5.3 ps (SS) and 5.1 ps (FF) after the top's
   flop mean, against the flow's 5 ps rule (``tb/pending``,
   ``sram_clock_balance``; ``runs/r20_top_rebuild.rst``,
-  ``runs/r22_top_rebuild.rst``). While the row is open,
-  ``signoff run --release`` was not run at either level.
+  ``runs/r22_top_rebuild.rst``). Sign-off does not judge that rule, and
+  ``signoff run --release`` passed at the top with the row listed (run 24).
+  It was not run at the engine.
 - The top's clock arrival by sign-off is 1.1's within 1.4 ps (run 23), but its
   insertion is 6.1 ps shorter at SS and 3.9 ps longer at FF than 1.1's
   (402.5 against 408.6 ps, and 264.4 against 260.5 ps; runs 22 and 15). The

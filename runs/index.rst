@@ -32,6 +32,7 @@ run    level and stage           setup WNS   TNS        hold    GR       DRC    
 21     top 1.2, sign-off         +69.2       0          +8.3    --       0         54850  8766
 22     top 1.2, route, ECO       +62.4       0          +8.4    none     0         54857  9091
 23     top 1.2, sign-off         +68.1       0          +8.3    --       0         54857  8766
+24     top 1.2, release bars     +68.1       0          +8.3    --       0         54857  8766
 =====  ========================  ==========  =========  ======  =======  ========  =====  ================
 
 Hold is the worst of SS and FF. Sign-off rows take their figures from the
@@ -41,7 +42,7 @@ over the adjusted capacity, which still have free tracks. Run 10 rebuilt only
 the power grid of run 8's routed top, for the static drop. Runs 14 to 16 are
 release 1.1: run 14 is the ECO stage on run 11's routed top, and run 15 gives
 flat timing over both levels. Runs 17 to 19 are release 1.2, a new build of
-both levels with gated SRAM clocks. Runs 20 to 23 route and sign off the
+both levels with gated SRAM clocks. Runs 20 to 24 route and sign off the
 1.2 top again.
 
 Records
@@ -73,4 +74,5 @@ run  record                                      decided
 21   ``r21_top_signoff.rst``                     1.2 top signed off at 188.3 mW
 22   ``r22_top_rebuild.rst``                     delay buffer at the root: 1.1's arrival
 23   ``r23_top_signoff.rst``                     1.2 top signed off with 1.1's arrival
+24   ``r24_top_release.rst``                     1.2 top passes the release bars
 ===  ==========================================  ==================================

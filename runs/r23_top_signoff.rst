@@ -66,6 +66,6 @@ minutes, and the time was not measured on a quiet machine.
 Not checked here
 ----------------
 
-- ``signoff run --release`` was not run, since ``tb/pending`` keeps the row
-  ``sram_clock_balance`` (``runs/r22_top_rebuild.rst``).
+- ``signoff run --release`` was not run here; run 24 ran it on the same
+  layout.
 - DRC samples 350 of 1,749 windows on each run.

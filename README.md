@@ -22,7 +22,7 @@ Release 1.1 added a per-block filter-off (west bit 95 `off`, enabled by
 | release | level | sign-off | run | layout |
 |---|---|---|---|---|
 | 1.2 | `nlf_engine` | SIGNOFF PASS, 28 checks | run 18 | run 17, flow at `202cf08` |
-| 1.2 | `nlf_top` | SIGNOFF PASS, 29 checks | run 23 | run 22, flow at `4a95c9b` |
+| 1.2 | `nlf_top` | SIGNOFF PASS, 29 checks; with `--release`, 30 checks | runs 23 and 24 | run 22, flow at `4a95c9b` |
 | 1.1 | `nlf_top_eco` | SIGNOFF PASS, 30 checks | run 16 on run 14's layout | ECO of run 11's top |
 | 1.0 and 1.1 | `nlf_engine` | SIGNOFF PASS, 28 checks | run 12 on run 9's layout | flow at `e5550d1` |
 | 1.0 | `nlf_top` | SIGNOFF PASS, 29 checks | run 13 on run 11's layout | flow at `e5550d1` |
@@ -144,8 +144,8 @@ and which the bench runs in CI.
   from 14 ps to 5.3 ps. Scratch trials in run 22 that gave each pin a gate
   copy of its own removed the branch but left a weight macro's pin 9.6 ps
   late, and were not kept (`runs/r22_top_rebuild.rst`). Sign-off's own clock
-  checks pass. While the row is open, `signoff run --release` was not run at
-  either level.
+  checks pass, and `signoff run --release` passed at the top with the row
+  listed (run 24, SIGNOFF PASS, 30 checks); it was not run at the engine.
 - Release 1.2: a delay buffer ahead of the top's tree brings sign-off's clock
   arrival figure back to 1.1's, 355.3 against 355.2 ps at SS and 225.5
   against 224.1 ps at FF (runs 23 and 16), so the port budgets, which count
