@@ -59,13 +59,14 @@ output_ns = [0.020, 0.444]
 load_ff = 3.0
 
 # POWER-ONLY ENABLES
-# A second bench binds the quiet-core checks to the clock gates and SRAMs, and
-# the check that each gated SRAM is clocked exactly in the cycles of its chip
-# enable. The design bench may not reach inside the design, so these run here,
+# A second bench binds the quiet-core checks to the clock gates and SRAMs, the
+# check that each gated SRAM is clocked exactly in the cycles of its chip
+# enable, and the check that no residual word is read twice with no write
+# between. The design bench may not reach inside the design, so these run here,
 # on the RTL only, for coverage and mutants.
 [[extra_bench]]
 top = "nlf_tb"
-files = ["rtl/nlf_pkg.sv", "rtl/nlf_sync.sv", "rtl/nlf_reset_sync.sv", "rtl/nlf_sram_64x256.sv", "rtl/nlf_sram_2048x39.sv", "rtl/nlf_rf_128x64.sv", "rtl/nlf_in_frame.sv", "rtl/nlf_in_row_buffer.sv", "rtl/nlf_in_line_store.sv", "rtl/nlf_in_halo_store.sv", "rtl/nlf_in_quadrant.sv", "rtl/nlf_in_dist.sv", "rtl/nlf_qp_cond.sv", "rtl/nlf_weight_station.sv", "rtl/nlf_weight_seq.sv", "rtl/nlf_rd_decision.sv", "rtl/nlf_out_merge.sv", "rtl/nlf_ring_node.sv", "rtl/nlf_param_store.sv", "rtl/nlf_top.sv", "tb/nlf_tb.sv", "tb/nlf_power_checks.sv", "tb/nlf_sram_gate_checks.sv"]
+files = ["rtl/nlf_pkg.sv", "rtl/nlf_sync.sv", "rtl/nlf_reset_sync.sv", "rtl/nlf_sram_64x256.sv", "rtl/nlf_sram_2048x39.sv", "rtl/nlf_rf_128x64.sv", "rtl/nlf_in_frame.sv", "rtl/nlf_in_row_buffer.sv", "rtl/nlf_in_line_store.sv", "rtl/nlf_in_halo_store.sv", "rtl/nlf_in_quadrant.sv", "rtl/nlf_in_dist.sv", "rtl/nlf_qp_cond.sv", "rtl/nlf_weight_station.sv", "rtl/nlf_weight_seq.sv", "rtl/nlf_rd_decision.sv", "rtl/nlf_out_merge.sv", "rtl/nlf_ring_node.sv", "rtl/nlf_param_store.sv", "rtl/nlf_top.sv", "tb/nlf_tb.sv", "tb/nlf_power_checks.sv", "tb/nlf_sram_gate_checks.sv", "tb/nlf_residual_read_checks.sv"]
 plusargs = ["+test=reset_min", "+test=workload"]
 timescale = "1ns/1ps"
 
