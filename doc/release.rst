@@ -3,10 +3,10 @@ Izoard-NLF releases
 
 Release 1.2 is on ``main``. It gives each engine SRAM and each weight macro a
 clock that runs only in the cycles of its chip enable, for power, with the
-function, pins and outline of release 1.1. Both levels give SIGNOFF PASS. The
-release bars (``signoff run --release``) pass at the top (run 24) and were not
-run at the engine, and one row of the flow's own rules stays open in
-``tb/pending``, so 1.2 has no release commit yet.
+function, pins and outline of release 1.1. Both levels give SIGNOFF PASS, and
+both pass the release bars (``signoff run --release``: runs 24 and 26). One
+row of the flow's own rules stays open in ``tb/pending``, so 1.2 has no
+release commit yet.
 Release 1.1 is commit ``3c24ea3`` and release 1.0 is commit ``2c4f38c``.
 
 ======= ============ ====================================================
@@ -38,6 +38,8 @@ Sign-off
 level           verdict                           run     record
 ==============  ================================  ======  ====================================
 ``nlf_engine``  SIGNOFF PASS, 28 checks           18      ``runs/r18_engine_signoff.rst``
+``nlf_engine``  SIGNOFF PASS, 29 checks,          25, 26  ``runs/r25_engine_release.rst``
+                ``--release``
 ``nlf_top``     SIGNOFF PASS, 29 checks           23      ``runs/r23_top_signoff.rst``
 ``nlf_top``     SIGNOFF PASS, 30 checks,          24      ``runs/r24_top_release.rst``
                 ``--release``
@@ -99,16 +101,18 @@ Open items
   flop mean, against the flow's 5 ps rule (``tb/pending``,
   ``sram_clock_balance``; ``runs/r20_top_rebuild.rst``,
   ``runs/r22_top_rebuild.rst``). Sign-off does not judge that rule, and
-  ``signoff run --release`` passed at the top with the row listed (run 24).
-  It was not run at the engine.
+  ``signoff run --release`` passed at both levels with the row listed (runs
+  24 and 26).
 - The top's clock arrival by sign-off is 1.1's within 1.4 ps (run 23), but its
   insertion is 6.1 ps shorter at SS and 3.9 ps longer at FF than 1.1's
   (402.5 against 408.6 ps, and 264.4 against 260.5 ps; runs 22 and 15). The
   plan asked for both to stay; the flow holds the mean arrival, from which the
   budgets count.
-- The check of the gated SRAMs runs in the second bench, which does not count
-  at a release, and it does not see an enable widened while a block is in
-  flight (engine mutant 9 survives).
+- The checks of the gated SRAMs and of the residual reads run in the second
+  bench, which a release run does not run. The second catches engine mutant 9
+  (an enable widened while a block is in flight), which survives at a
+  release; an enable widened in the input, line or weight macros is seen by
+  neither.
 - The open items of releases 1.1 and 1.0 below stand, but for the
   ``queue_off[1]`` mutant, now proved equivalent.
 

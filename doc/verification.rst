@@ -584,23 +584,66 @@ during the bench), against 28.4 s for 1.1 (run 16). What part of the rise the
 44 SRAM clock gates take was not measured, and no run on a quiet machine was
 made.
 
+Check of the residual reads
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tb/nlf_residual_read_checks.sv`` binds a check to every ``fakeram_256x64``
+and keeps those whose instance name holds ``u_residual_buffer``: the two
+residual macros of each engine, eight in all. Flattening keeps that name, so
+the check finds the same macros in the RTL that sign-off simulates for
+mutants. After the first core reset and outside reset, at each edge of the
+macro's clock with its chip enable high, it checks:
+
+- the write enable is 0 or 1 and the address has no X;
+- a read finds its word written since that word's last read. The output port
+  reads a residual word once for each output request, and each block writes
+  its words before they are read (Izoard-NLF architecture, engine residuals),
+  so a second read with no write between is a read that no request asked
+  for. Its data reaches no port, and only the macro's power shows it.
+
+The last line gives the macros bound and the writes and reads judged, and a
+run in which no residual read was judged fails. The check runs in the
+engine's second bench (``[[extra_bench]]`` of ``signoff/nlf_engine.toml``, on
+``reset_min`` and ``workload``), so it counts for mutants and coverage but not
+at a release, where only the design bench counts.
+
+Runs of the simulator on all ten cases (``tb/bench.f`` with the power checks
+and this check added, one thread each, scratch logs) bound 8 macros and found
+no fault: 1,024 to 9,532 writes and 1,024 to 8,192 reads a case, fewer reads
+than writes where a core reset or a handshake run ends blocks early.
+
+=============================================  ==================================================
+bad input (a scratch copy)                     result
+=============================================  ==================================================
+engine mutant 9 planted (residual macro 0      ``workload`` fails: ``word 255 read again with no
+also enabled on writes to buffer 1)            write since its last read``; ``reset_min``, with
+                                               one buffer in use, passes
+the instance name that selects the macros      ``reset_min`` and ``workload`` fail: ``no residual
+changed                                        macro read was checked``
+=============================================  ==================================================
+
+In sign-off's own mutant run on the engine (``--only mutants``, 4 threads,
+scratch folder), the check caught mutant 9 in ``workload`` with the same
+message, and the engine's mutants came out at 100% of all (30 of 30) and 75%
+of the control mutants (15 of 20), against 96.7% and 75% in run 18. By the
+design bench alone, which binds at a release, they stay 90.0% and 75.0%.
+
 Not covered in 1.2
 ~~~~~~~~~~~~~~~~~~
 
-- An enable that is widened while a block is in flight is not seen: residual
-  buffer 1 also enabled on the reads of buffer 0 passes the check, and the
-  engine's mutant that enables input-buffer macro 0 during writes to buffer 1
-  survives. Catching these needs each macro's enable compared with its actual
-  accesses.
+- An enable that is widened while a block is in flight is seen only in the
+  residual macros, and there only when the extra enable makes a macro read a
+  word twice with no write between (engine mutant 9, above). An enable
+  widened in the input, line or weight macros passes both checks.
 - The comparison with release 1.1 above is a scratch run and is not repeated.
 - A check bound to ``nlf_residual_buffer`` that compared each residual macro's
   enable with the buffer's own write and read requests, cycle by cycle, was
   tried on the engine's second bench. Sign-off's mutant runs simulate the
   RTL as synthesis reads it, flattened into one module in which only the
   macros and cells keep modules of their own, so the bind found no instance
-  and the run stopped on the check's own guard ("no cycle was checked"). A
-  check that catches engine mutant 9 must be bound to the macros or cells, or
-  judge what reaches a port.
+  and the run stopped on the check's own guard ("no cycle was checked"). The
+  check of the residual reads above is bound to the macro model for that
+  reason.
 
 Proof for ``queue_off[1]``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

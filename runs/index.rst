@@ -75,4 +75,6 @@ run  record                                      decided
 22   ``r22_top_rebuild.rst``                     delay buffer at the root: 1.1's arrival
 23   ``r23_top_signoff.rst``                     1.2 top signed off with 1.1's arrival
 24   ``r24_top_release.rst``                     1.2 top passes the release bars
+25   ``r25_engine_release.rst``                  1.2 engine passes the release bars
+26   ``r25_engine_release.rst``                  the same with the residual read check
 ===  ==========================================  ==================================

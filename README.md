@@ -21,7 +21,7 @@ Release 1.1 added a per-block filter-off (west bit 95 `off`, enabled by
 
 | release | level | sign-off | run | layout |
 |---|---|---|---|---|
-| 1.2 | `nlf_engine` | SIGNOFF PASS, 28 checks | run 18 | run 17, flow at `202cf08` |
+| 1.2 | `nlf_engine` | SIGNOFF PASS, 28 checks; with `--release`, 29 checks | runs 18, 25 and 26 | run 17, flow at `202cf08` |
 | 1.2 | `nlf_top` | SIGNOFF PASS, 29 checks; with `--release`, 30 checks | runs 23 and 24 | run 22, flow at `4a95c9b` |
 | 1.1 | `nlf_top_eco` | SIGNOFF PASS, 30 checks | run 16 on run 14's layout | ECO of run 11's top |
 | 1.0 and 1.1 | `nlf_engine` | SIGNOFF PASS, 28 checks | run 12 on run 9's layout | flow at `e5550d1` |
@@ -144,8 +144,8 @@ and which the bench runs in CI.
   from 14 ps to 5.3 ps. Scratch trials in run 22 that gave each pin a gate
   copy of its own removed the branch but left a weight macro's pin 9.6 ps
   late, and were not kept (`runs/r22_top_rebuild.rst`). Sign-off's own clock
-  checks pass, and `signoff run --release` passed at the top with the row
-  listed (run 24, SIGNOFF PASS, 30 checks); it was not run at the engine.
+  checks pass, and `signoff run --release` passed at both levels with the
+  row listed (runs 24 and 26, SIGNOFF PASS, 30 and 29 checks).
 - Release 1.2: a delay buffer ahead of the top's tree brings sign-off's clock
   arrival figure back to 1.1's, 355.3 against 355.2 ps at SS and 225.5
   against 224.1 ps at FF (runs 23 and 16), so the port budgets, which count
@@ -156,12 +156,14 @@ and which the bench runs in CI.
   copy sized to `ICGx6p67DC` (run 19) and matched it as `ICGx1` or `ICGx5`.
   The flow keeps gate copies to the plain cells. Why the check tells the two
   apart was not traced.
-- Release 1.2: the check of the gated SRAMs runs in the second bench, since
-  sign-off keeps the design bench to the ports, so it does not count at a
-  release. An enable that is widened while a block is in flight is not seen
-  by it (engine mutant 9 survives), and the enables were compared with
-  release 1.1 access by access once, outside the project (Izoard-NLF
-  verification, section Release 1.2).
+- Release 1.2: the checks of the gated SRAMs and of the residual reads run
+  in the second bench, since sign-off keeps the design bench to the ports, so
+  a release run does not run them. The residual read check catches engine
+  mutant 9 (residual macro 0 also enabled on writes to buffer 1), which the
+  design bench alone misses; an enable widened in the input, line or weight
+  macros is seen by neither check. The enables were compared with release
+  1.1 access by access once, outside the project (Izoard-NLF verification,
+  section Release 1.2).
 - Surviving mutants (Izoard-NLF verification, section Mutants that survive).
   The lost reset of an engine's `ctl_valid` or `results_valid` cannot show at
   any port under a legal reset, which flushes the pipeline. The bias beat's
