@@ -3,11 +3,14 @@ Izoard-NLF releases
 
 Release 1.2 is on ``main``. It gives each engine SRAM and each weight macro a
 clock that runs only in the cycles of its chip enable, for power, with the
-function, pins and outline of release 1.1. Both levels give SIGNOFF PASS, and
-both pass the release bars (``signoff run --release``: runs 24 and 26). One
-row of the flow's own rules stays open in ``tb/pending``, so 1.2 has no
-release commit yet.
-Release 1.1 is commit ``3c24ea3`` and release 1.0 is commit ``2c4f38c``.
+function, pins and outline of release 1.1. Release 1.2 is commit
+``4b9b3c0``: ``make signoff`` on a clean clone of it signs off both levels
+(run 27), and both pass the release bars (``signoff run --release``: runs 24
+and 26). One row of the flow's own rules stays open in ``tb/pending``
+(below). Run 24 was made at ``304606c``; ``4b9b3c0`` after it changes only
+the engine's sign-off configuration and adds a bench file that the top's
+configuration does not list. Release 1.1 is commit ``3c24ea3`` and release
+1.0 is commit ``2c4f38c``.
 
 ======= ============ ====================================================
 release commit       rebuilt by
@@ -15,7 +18,8 @@ release commit       rebuilt by
 1.0     ``2c4f38c``  ``git checkout 2c4f38c``, then ``make signoff``
 1.1     ``3c24ea3``  ``git checkout 3c24ea3``, then ``make signoff``: the
                      1.0 levels, then the ECO stage and its sign-off
-1.2     ``main``     ``make signoff``: both levels from ``rtl/``
+1.2     ``4b9b3c0``  ``git checkout 4b9b3c0``, then ``make signoff``: both
+                     levels from ``rtl/``
 ======= ============ ====================================================
 
 Release 1.2
@@ -43,6 +47,8 @@ level           verdict                           run     record
 ``nlf_top``     SIGNOFF PASS, 29 checks           23      ``runs/r23_top_signoff.rst``
 ``nlf_top``     SIGNOFF PASS, 30 checks,          24      ``runs/r24_top_release.rst``
                 ``--release``
+both levels     SIGNOFF PASS, 28 and 29 checks,   27      ``runs/r27_clean_signoff.rst``
+                ``make signoff``, clean clone
 ==============  ================================  ======  ====================================
 
 The top's first sign-off of 1.2 (run 19) failed ``rtl`` on a clock-gate copy
@@ -73,6 +79,7 @@ SLVT cells, engine / top              12.2% / 7.46%          14.82% / 7.89%     
 static drop, engine share             0.33% (VSS)            0.33% (VDD)            18
 static drop, top share                1.54%                  0.90%                  23
 mutants, top, all / control           96.7% / 90.0%          96.7% / 90.0%          23
+mutants, engine, all / control        96.7% / 75.0%          100% / 75.0%           27
 block period and latency x columns    387,560 / 1,083,368    the same               bench
 ====================================  =====================  =====================  ======
 
@@ -91,8 +98,18 @@ test command, on a clean clone of commit ``9b08b03`` with an empty home,
 passed every step in about 53 minutes and rebuilt the engine of run 17 and
 the top of run 22 to the same DEF and netlist, byte for byte. Commit
 ``0dbc8f6`` after it rewrote one procedure of the post-route stage, which gave
-both levels the same layouts byte for byte (``runs/r22_top_rebuild.rst``). A
-whole ``make signoff`` was not run on a clean clone for 1.2.
+both levels the same layouts byte for byte (``runs/r22_top_rebuild.rst``).
+
+``make signoff`` on a clean clone of commit ``4b9b3c0``, with no build folder
+and an empty home, exited 0 in 135 minutes (run 27). It rebuilt the engine of
+run 17 and the top of run 22 byte for byte (netlists, DEF, SPEF, views, bump
+sites; the GDS record for record apart from its dates), gave SIGNOFF PASS at
+both levels with every sign-off figure equal to runs 18 and 23, and gave the
+flat timing, clock arrival, hold-buffer, SLVT, scan, weight-path and
+equivalence figures of run 22 again. The engine's mutant score rose to 100%
+with the check of the residual reads. ``lock`` was not applicable in the
+clone, which has no locked limits beside it; ``signoff lock`` passes in the
+working checkout.
 
 Open items
 ~~~~~~~~~~
@@ -113,6 +130,10 @@ Open items
   (an enable widened while a block is in flight), which survives at a
   release; an enable widened in the input, line or weight macros is seen by
   neither.
+- The design bench's time by sign-off was 48.7 s at the top in run 27, with
+  that sign-off's other checks beside it, over the 40 s past which sign-off
+  notes that its gate-level and mutant runs slow down; alone it takes 31.6 s
+  at ``-j 1`` and 37.1 s at ``-j 8`` (1.1: 27.6 s and 33.3 s).
 - The open items of releases 1.1 and 1.0 below stand, but for the
   ``queue_off[1]`` mutant, now proved equivalent.
 

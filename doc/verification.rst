@@ -580,9 +580,14 @@ With the check in the design bench, its eleven runs took 31.9 to 35.8 s against
 second bench, where it now runs, its cost was not measured on its own. The
 top's sign-off gives the design bench's RTL simulation as 32.2 s for release
 1.2 (run 21) and 35.1 s (run 23, with flat timing and other checks running
-during the bench), against 28.4 s for 1.1 (run 16). What part of the rise the
-44 SRAM clock gates take was not measured, and no run on a quiet machine was
-made.
+during the bench), against 28.4 s for 1.1 (run 16), and 48.7 s in the
+clean-clone ``make signoff`` (run 27), where sign-off ran at its default core
+count with its other checks beside the bench. On a machine with nothing else
+running (``--only bench``, scratch folders) the top's bench took 31.6 s at
+``-j 1`` and 37.1 s at ``-j 8``, against 27.6 s and 33.3 s for release 1.1
+(commit ``3c24ea3``): the gates cost about 4 s, 12 to 14%
+(``runs/r27_clean_signoff.rst``). Sign-off's figure is the sum of the runs'
+wall times, so it grows with the runs that share the machine.
 
 Check of the residual reads
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -609,17 +614,18 @@ at a release, where only the design bench counts.
 
 Runs of the simulator on all ten cases (``tb/bench.f`` with the power checks
 and this check added, one thread each, scratch logs) bound 8 macros and found
-no fault: 1,024 to 9,532 writes and 1,024 to 8,192 reads a case, fewer reads
-than writes where a core reset or a handshake run ends blocks early.
+no fault: 1,024 to 9,532 writes and 1,024 to 8,192 reads a case. Three cases
+(``core_reset``, ``handshake``, ``decisions``) read fewer words than they
+write; why was not traced, and the check does not need it.
 
 =============================================  ==================================================
 bad input (a scratch copy)                     result
 =============================================  ==================================================
-engine mutant 9 planted (residual macro 0      ``workload`` fails: ``word 255 read again with no
-also enabled on writes to buffer 1)            write since its last read``; ``reset_min``, with
+engine mutant 9 planted (residual macro 0      ``workload`` fails with "word 255 read again with
+also enabled on writes to buffer 1)            no write since its last read"; ``reset_min``, with
                                                one buffer in use, passes
-the instance name that selects the macros      ``reset_min`` and ``workload`` fail: ``no residual
-changed                                        macro read was checked``
+the instance name that selects the macros      ``reset_min`` and ``workload`` fail with "no
+changed                                        residual macro read was checked"
 =============================================  ==================================================
 
 In sign-off's own mutant run on the engine (``--only mutants``, 4 threads,

@@ -77,4 +77,5 @@ run  record                                      decided
 24   ``r24_top_release.rst``                     1.2 top passes the release bars
 25   ``r25_engine_release.rst``                  1.2 engine passes the release bars
 26   ``r25_engine_release.rst``                  the same with the residual read check
+27   ``r27_clean_signoff.rst``                   1.2 rebuilt and signed off from a clean clone
 ===  ==========================================  ==================================

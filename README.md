@@ -23,14 +23,16 @@ Release 1.1 added a per-block filter-off (west bit 95 `off`, enabled by
 |---|---|---|---|---|
 | 1.2 | `nlf_engine` | SIGNOFF PASS, 28 checks; with `--release`, 29 checks | runs 18, 25 and 26 | run 17, flow at `202cf08` |
 | 1.2 | `nlf_top` | SIGNOFF PASS, 29 checks; with `--release`, 30 checks | runs 23 and 24 | run 22, flow at `4a95c9b` |
+| 1.2 | both, `make signoff` on a clean clone of `4b9b3c0` | SIGNOFF PASS at both, 28 and 29 checks; every figure equal | run 27 | rebuilt byte for byte |
 | 1.1 | `nlf_top_eco` | SIGNOFF PASS, 30 checks | run 16 on run 14's layout | ECO of run 11's top |
 | 1.0 and 1.1 | `nlf_engine` | SIGNOFF PASS, 28 checks | run 12 on run 9's layout | flow at `e5550d1` |
 | 1.0 | `nlf_top` | SIGNOFF PASS, 29 checks | run 13 on run 11's layout | flow at `e5550d1` |
 
 The sign-off command of this machine (`signoff`) is the project's sign-off, and
 only its SIGNOFF PASS counts. The open list is `tb/pending`, and it holds one
-row (`sram_clock_balance`, below). Release 1.0 is commit `2c4f38c` and
-release 1.1 is commit `3c24ea3`; how each is rebuilt is in `doc/release.rst`.
+row (`sram_clock_balance`, below). Release 1.2 is commit `4b9b3c0`, release
+1.1 is commit `3c24ea3` and release 1.0 is commit `2c4f38c`; how each is
+rebuilt is in `doc/release.rst`.
 
 RTL freeze: the RTL in `rtl/` was frozen at commit `a8b0225`. One change
 followed, from the design review of the routed design (finding T1 in
@@ -47,7 +49,9 @@ and is an estimate.
 ### Release 1.2
 
 Layouts of run 17 (engine, flow at `202cf08`) and run 22 (top, flow at
-`4a95c9b`), 8 threads; sign-off runs 18 (engine) and 23 (top).
+`4a95c9b`), 8 threads; sign-off runs 18 (engine) and 23 (top), and run 27,
+which rebuilt both layouts byte for byte from a clean clone of `4b9b3c0` with
+`make signoff` and gave every figure below again.
 
 | target | limit | 1.1 | 1.2 | run |
 |---|---|---|---|---|
@@ -64,7 +68,8 @@ Layouts of run 17 (engine, flow at `202cf08`) and run 22 (top, flow at
 | SLVT cells, engine and top | 32% | 12.2% and 7.46% | 14.82% and 7.89% | 17, 22 |
 | IR drop, engine and top | 0.5% and 2.5% | 0.33% and 1.54% | 0.33% and 0.90% | 18, 23 |
 | block period and latency x columns | 704,000 and 2,112,000 | 387,560 and 1,083,368 | the same | bench `workload` |
-| mutants, all and control | 85%, 70% | engine 96.7%, 75%; top 96.7%, 90.0% | engine 96.7%, 75.0%; top 96.7%, 90.0% | 18, 23 |
+| mutants, all and control | 85%, 70% | engine 96.7%, 75%; top 96.7%, 90.0% | engine 100%, 75.0% (96.7% in run 18, before the residual read check); top 96.7%, 90.0%; by the design bench alone engine 90.0%, 75.0% and top 90.0%, 85.0% | 27, 23, 26, 24 |
+| design bench time (sum of the runs) | 40 s (sign-off's note) | top 27.6 s at `-j 1`, 33.3 s at `-j 8` | top 31.6 s at `-j 1`, 37.1 s at `-j 8`; 48.7 s in `make signoff` with its other checks beside it | 27 |
 | pins and outline | those of 1.1 | | equal (`doc/pins_*.rst` unchanged) | 17, 22 |
 | engine views against flat timing | 10 ps | within 3.6 ps setup, 1.3 ps hold (1.0) | within 1.6 ps setup, 0.5 ps hold | 17, 22, `make handoff` |
 | equivalence | | | routed engine and top equal to their RTL (sign-off `rtl` and `equiv` at both levels; the equivalence checker on run 22's top, `make eq-top`) | 18, 23, 22 |
