@@ -111,6 +111,13 @@ with the check of the residual reads. ``lock`` was not applicable in the
 clone, which has no locked limits beside it; ``signoff lock`` passes in the
 working checkout.
 
+The test command (``.ci/run``) on a clean clone of commit ``a1bfbb4`` with an
+empty home passed all 21 of its steps in 58 minutes, with the check of the
+residual reads in the engine's function step, and rebuilt both levels' DEF
+and netlists byte for byte as runs 17 and 22. A first attempt stopped when
+the machine's disk filled with scratch folders, and was run again once they
+were removed.
+
 Open items
 ~~~~~~~~~~
 
