@@ -104,9 +104,9 @@ both levels the same layouts byte for byte (``runs/r22_top_rebuild.rst``).
 and an empty home, exited 0 in 135 minutes (run 27). It rebuilt the engine of
 run 17 and the top of run 22 byte for byte (netlists, DEF, SPEF, views, bump
 sites; the GDS record for record apart from its dates), gave SIGNOFF PASS at
-both levels with every sign-off figure equal to runs 18 and 23, and gave the
-flat timing, clock arrival, hold-buffer, SLVT, scan, weight-path and
-equivalence figures of run 22 again. The engine's mutant score rose to 100%
+both levels with every figure of ``runs/signoff.csv`` equal to runs 18 and
+23, and gave the flat timing, clock arrival, hold-buffer, SLVT, scan,
+weight-path and equivalence figures of run 22 again. The engine's mutant score rose to 100%
 with the check of the residual reads. ``lock`` was not applicable in the
 clone, which has no locked limits beside it; ``signoff lock`` passes in the
 working checkout.

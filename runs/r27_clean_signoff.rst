@@ -56,7 +56,8 @@ mutants, engine, all / control      100% / 75.0%               96.7% / 75.0% (18
 mutants, top, all / control         96.7% / 90.0%              the same (23)
 ==================================  =========================  ==========================
 
-The engine's mutant score is the one figure that moved: the check of the
+The engine's mutant score is the one figure of this table that moved (the
+bench time moved too, below): the check of the
 residual reads, added at ``4b9b3c0``, catches mutant 9 (Izoard-NLF
 verification, section Check of the residual reads). By the design bench
 alone, which binds at a release, the scores stay 90.0% / 75.0% (engine) and
