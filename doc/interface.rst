@@ -37,6 +37,9 @@ port                dir    width  clock         use
 ``scan_out``        out    40                   scan chain outputs
 ==================  =====  =====  ============  =============================================
 
+Both clocks run at their rated frequencies or up to 2% slower, with any phase
+between them. Figures in ns in this note are at the rated frequencies.
+
 In functional mode ``scan_en`` and ``scan_mode`` are 0 and ``scan_in`` is
 ignored. Chains 0 to 31 run through the tile engines (chain ``8q + i`` is chain
 ``i`` of ``u_engineQ``), chains 32 to 37 hold the top's ``clk`` flops and chains
@@ -72,9 +75,11 @@ bits        name   meaning
 ==========  =====  ===============================================================
 
 Bits 95:80 are read on the ``sob`` beat only. A picture is a sequence of CTU rows,
-each a sequence of blocks from ``row0`` to ``rowN``. A block with ``row0`` and
-``ctu0`` both set is the first block of a picture. ``rows`` is below 8 only in the
-last CTU row of a picture whose height is not a multiple of 64 (7 for 1080 lines).
+each a sequence of blocks from ``row0`` to ``rowN``. Every CTU row of a picture has
+the same number of blocks, 1 to 64, and the next picture may have another. A
+block with ``row0`` and ``ctu0`` both set is the first block of a picture.
+``rows`` is below 8 only in the last CTU row of a picture whose height is not a
+multiple of 64 (7 for 1080 lines).
 
 The west contract, held by every user and asserted by the testbench:
 
@@ -84,6 +89,8 @@ The west contract, held by every user and asserted by the testbench:
 - The next block of a CTU row starts within 2.4 T of the previous one.
 - The last east beat of block n comes before the first west beat of block n + 2.
   The design gives this when the first two rules hold; the testbench asserts it.
+- A core reset drops every block in flight, and the rules count afresh from it,
+  so a picture may start on the first edge that takes beats.
 
 East beat
 ---------
@@ -165,7 +172,9 @@ bit    STATUS field          meaning
 6      tables_locked         LAMBDA and RATE refuse writes
 7      set_complete          words 0 to 38 of the next set were written since the
                              last weight switch
-8      core_reset_seen       sticky: a core reset happened
+8      core_reset_seen       sticky: set in every ``ring_clk`` cycle in which the
+                             node sees ``core_in_reset``, so a CLEAR during a
+                             core reset does not clear it
 9      launch_refused        sticky: a WDATA15 write was refused
 10     table_write_refused   sticky: a LAMBDA or RATE write was refused
 11     commit_refused        sticky: a commit was refused
@@ -208,8 +217,10 @@ core, and there, in one ``clk`` cycle:
 - ``params_valid`` is set if the core now holds a weight set that was complete
   when committed.
 
-The lock is released once the core's acknowledge has returned. A table write
-while the lock holds is refused and sets ``table_write_refused``.
+The lock is released once the core's acknowledge has returned. Like a word's, a
+commit's handshake closes within 16 ``ring_clk`` cycles of its write, so
+``commit_open`` clears and the lock is released by then. A table write while the
+lock holds is refused and sets ``table_write_refused``.
 
 Epochs
 ~~~~~~
@@ -294,9 +305,12 @@ reset           minimum length   what it does alone
                                  LAMBDA and RATE registers and the hold register
                                  keep their contents. The tables stay locked and
                                  launches are refused until the core shows no
-                                 transfer or commit open. The core keeps its
-                                 weight sets, lambda and rates. In 1.1 it also
-                                 clears ``off_enable``.
+                                 transfer or commit open. With nothing open,
+                                 ``transfer_open``, ``commit_open`` and
+                                 ``tables_locked`` read 0 from the fifth
+                                 ``ring_clk`` edge after ``ring_rst_n`` rises.
+                                 The core keeps its weight sets, lambda and
+                                 rates. In 1.1 it also clears ``off_enable``.
 ==============  ===============  =================================================
 
 The 100 ns of ``rst_n`` cover the core's synchronizer, its reset pipeline to the
@@ -310,13 +324,16 @@ answers only a request that rises afterwards.
 
 No port takes a transfer while the logic behind it is in reset:
 
-- West beats are dropped during a core reset and for up to 8 ``clk`` cycles after
-  ``rst_n`` rises. After a core reset the input distributor drops every beat until
+- West beats are dropped during a core reset. Those at the first eight ``clk``
+  edges after ``rst_n`` rises may be dropped, and every beat from the ninth edge
+  on is taken. After a core reset the input distributor drops every beat until
   the ``sob`` beat of the first block of a picture, so that no block is framed
   from part of another and no halo is taken from lines that were lost.
-- ``east_valid`` is 0 during a core reset.
-- Ring flits are dropped during a ring reset and for up to 4 ``ring_clk`` cycles
-  after ``ring_rst_n`` rises; ``ring_out_valid`` is 0 then.
+- ``east_valid`` is 0 from the first ``clk`` edge after ``rst_n`` falls.
+- Ring flits are dropped during a ring reset. Those at the first four
+  ``ring_clk`` edges after ``ring_rst_n`` rises may be dropped, and every flit
+  from the fifth edge on is taken. ``ring_out_valid`` is 0 from the first
+  ``ring_clk`` edge after ``ring_rst_n`` falls.
 - Launches and commits are refused while ``core_in_reset`` is set.
 
 Requests that meet

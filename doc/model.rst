@@ -62,8 +62,7 @@ Parameters and the ring
 lambda copies and the blocks in flight. Its methods match the commands of
 ``program.txt`` (``ring``, ``ring_wait``, ``wait``, ``block``, ``drain``,
 ``reset_core``, ``reset_ring`` and ``reset_both``). Pairs and copies are
-counted relative to the state after the last core reset, because their
-absolute numbers are not defined after power-up.
+counted relative to the state after the last core reset.
 
 The model applies these rules to ring writes:
 
@@ -212,27 +211,23 @@ What the model leaves out
 - Ring flits for other nodes (``hops`` above 0) and answers passing through.
 - Scan, clock gating and the memory macros.
 - Blocks that violate the west contract.
+- STATUS bit 1 (``active_pair``). The model masks it in every read, so the cases
+  never check it.
+- The clearing of the written-word record by a ring reset. The model keeps the
+  record both cleared and kept, and leaves ``set_complete`` unknown where the
+  two differ. The cases do not depend on it.
 
 Questions on the specification
 ------------------------------
 
-- Does a ring reset clear the record of written weight words? We read the
-  record as node state and so cleared, but the model keeps both readings and
-  the cases do not depend on the answer.
-- Does a core reset clear the whole record, so that all 39 words must be
-  written again? We assume it does. The cases always reload all 39 words.
 - Does a refused launch leave WADDR unchanged? We assume it does, because a
   refused word must be launched again. ``commits`` checks this.
 - Do forced blocks count for ``pair_busy`` and ``copy_busy``? The model leaves
   it open and the cases never check those bits while forced blocks are in
   flight.
-- The specification bounds a weight transfer (16 ring writes a word) but not a
-  commit. We use the same bound for commits.
 - After a swapping commit, can a launch arrive after ``commit_open`` clears but
   before ``pair_busy`` shows? We assume not, since the pair in use must never be
   written. ``commits`` relies on it for the launch two ring cycles after the
   commit.
-- The value of ``active_pair`` after power-up or a core reset is not given, so
-  the cases never check bit 1 of STATUS.
 - After ``reset both`` it is open whether the ring node sees the core reset, so
   ``core_reset_seen`` is not checked then.
