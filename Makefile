@@ -62,8 +62,14 @@ define signature
 	@if cmp -s $(1).new $(1); then rm -f $(1).new; else mv $(1).new $(1); echo "$(1): inputs changed"; fi
 endef
 
+# HOLD BUFFERS
+# Hold repair names its buffers hold<N>, and the post-route stage names those
+# that it puts at a pin hold_eco_<N>. Every count of hold buffers, in the
+# flow's records and in the hold buffer check, matches the whole name to this.
+HOLD_BUFFER_NAME := hold(_eco_)?[0-9]+
+
 # $(call layout_env,DESIGN,MACROS,MORE_LEFS,MORE_LIBS)
-layout_env = DESIGN=$(1) OUT_DIR=$(BUILD)/$(1) SETTINGS=flow/$(1)/settings.tcl \
+layout_env = DESIGN=$(1) OUT_DIR=$(BUILD)/$(1) SETTINGS=flow/$(1)/settings.tcl HOLD_BUFFER_NAME='$(HOLD_BUFFER_NAME)' \
 	KIT_LEFS="$(KIT_LEFS)" MACRO_LEFS="$(call macro_lefs,$(2)) $(3)" \
 	SLOW_LIBS="$(SS_LIBS)" MACRO_LIBS="$(call macro_libs,$(2)) $(4)" \
 	SDC_FILE=constraints/$(1).func.sdc SIGNOFF_SDC_DIR=$(SIGNOFF_SDC_DIR) KIT=$(KIT) DONT_USE="$(DONT_USE)"
@@ -142,7 +148,7 @@ scene_env = SHIFT_SDC_FILE=constraints/$(1).shift.sdc FAST_LIBS="$(FF_LIBS)" FAS
 # $(call layout_stage,DIR,DESIGN,SCRIPT,FROM,TO,MACROS,MORE_LEFS,SLOW_MORE_LIBS,FAST_MORE_LIBS)
 define layout_stage
 $(1)/$(3).sig: FORCE $(1)/$(4).odb
-	$$(call signature,$$@,$(1)/$(4).odb flow/$(3).tcl $$(BACKEND_COMMON) $$(wildcard flow/$(2)/*.tcl) constraints/$(2).func.sdc constraints/$(2).shift.sdc,$$(TOOL_VERSIONS))
+	$$(call signature,$$@,$(1)/$(4).odb flow/$(3).tcl $$(BACKEND_COMMON) $$(wildcard flow/$(2)/*.tcl) constraints/$(2).func.sdc constraints/$(2).shift.sdc,$$(TOOL_VERSIONS) $$(HOLD_BUFFER_NAME))
 
 $(1)/$(5).odb: $(1)/$(3).sig
 	@echo "$$(notdir $$@)"

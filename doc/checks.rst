@@ -22,9 +22,10 @@ check                  measures                                    limit        
 weight path            register stages from the read data of the   5 cycles        ``check-weight-path``       top netlist with two more registers in front
                        weight SRAMs to the MAC operand registers,  (plan 4)                                    of ``u_engine2``'s ``wt_data`` pins, which
                        for each engine copy                                                                    read 6 stages for ``u_engine2``
-hold buffers           area of the cells that hold repair          7% of cell      ``check-hold-slvt-engine``  engine placement repaired with a 90 ps hold
-                       inserted, over the area of all standard     area (plan 5%)  ``check-hold-slvt-top``     margin (19,171 buffers, 21.5%)
-                       cells of the level
+hold buffers           area of the buffers that every hold repair  7% of cell      ``check-hold-slvt-engine``  engine placement repaired with a 90 ps hold
+                       inserted, over the area of all standard     area (plan 5%)  ``check-hold-slvt-top``     margin (19,171 buffers, 21.5%); the routed
+                       cells of the level                                                                      engine with 3,200 ``hold_eco_<N>`` buffers
+                                                                                                               added (7.14%)
 SLVT cells             SLVT cells over all standard cells of the   32% of cells    as above                    engine placement with every RVT master swapped
                        level                                       (plan 25%)                                  for its SLVT twin (79.8%)
 scan shift             every chain shifts a pattern longer than    every chain     ``check-scan-engine``       engine netlist with the ``SI`` of one flop of
@@ -58,9 +59,12 @@ Hold buffers and SLVT cells
 The script reads the components of a level's DEF and the kit's LEF sizes. Standard
 cells are those of class ``CORE``, without taps, fill and decap. Macros and the
 engine blocks are left out at the top. A hold buffer is an instance whose whole
-name is ``hold`` followed by a number, which is how the router names the buffers
-of hold repair. A name test alone would also count registers of the RTL such as
-``hold_count``. SLVT cells are those whose master ends in ``_SL``.
+name matches ``HOLD_BUFFER_NAME`` in the Makefile: ``hold`` and a number, as the
+router names the buffers of hold repair, or ``hold_eco_`` and a number, as the
+post-route stage names the buffers that it puts at a pin. The flow's stage
+records count hold buffers by the same pattern. A test of the prefix alone would
+also count registers of the RTL such as ``hold_count``. SLVT cells are those
+whose master ends in ``_SL``.
 
 The stage is set by ``HOLD_STAGE`` (``3_place`` until the clock tree is built).
 Hold repair runs after the tree, so the figure for hold buffers means little

@@ -76,7 +76,10 @@ engine clock pin. The SRAMs are the 40 ``fakeram_256x64`` in the engines, reache
 through each engine's own tree, and the eight macros of the top, of which the
 left-halo register file has two clock pins (``rclk`` and ``wclk``), so 49 pins.
 Clock gate cells are not sinks. ``scripts/clock_arrival.py`` turns the arrivals
-into the tables below and exits with 1 when a limit is missed.
+into the tables below and exits with 1 when a limit is missed. It also holds
+every SRAM pin to within 5 ps of its level's flop mean, the flow's own rule. The
+open row ``sram_clock_balance`` in ``tb/pending`` lets misses of that rule at
+the top's line-store and left-halo pins stand, and no other miss.
 
 All figures are late arrivals, with the 5% derate, in ps. Insertion is the
 largest arrival at any flop or SRAM clock pin (limit 650 ps). Skew is the spread
@@ -152,16 +155,22 @@ script                          bad input and result
 ``clock_arrival.py``            one weight SRAM removed from the arrivals: 48 SRAM pins, stops
 ``clock_arrival.py``            the arrivals at ``4_cts``: skew across levels over the limit,
                                 exits with 1
+``clock_arrival.py``            tables with 709 ps of insertion at SS, 80 ps of skew in every
+                                engine, 900 ps of ``ring_clk`` insertion and every SRAM pin
+                                within 4 ps of its flop mean, ``sram_clock_balance`` listed:
+                                seven misses, exits with 1
+``clock_arrival.py``            a weight SRAM pin 6 ps after the top's flop mean beside a
+                                line-store pin at 5.3 ps, the row listed: the weight pin
+                                fails at both corners and the line-store pin stays open,
+                                exits with 1
 ``port_budgets.py``             the engine's shift port timing missing: stops
 ==============================  ===============================================================
 
 Not covered
 -----------
 
-- The top is not yet routed, so its wires are estimated from the placement.
-  The figures will be taken again at ``6_final``.
-- ``ring_clk`` sinks are timed but are not in the clock table, whose limits are
-  for the core clock.
+- ``ring_clk`` sinks are held to the insertion limit only. Their skew is not
+  judged.
 - The SRAM views are typical only, with a 10% derate, so every figure that
   rests on them (SRAM clock-to-output and setup, and the SRAM rows of the clock
   table through their pin loads) is an estimate.

@@ -596,13 +596,8 @@ if {$trims} {
 }
 
 # HOLD BUFFERS
-# Buffers from every hold repair, told apart by their names (hold_count is a
-# register). A buffer whose loads, through further hold buffers, are scan
-# inputs alone serves shift.
-proc hold_buffer {inst} {
-  expr {[regexp {^hold(_eco_)?[0-9]+$} [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]}
-}
-
+# A buffer whose loads, through further hold buffers, are scan inputs alone
+# serves shift.
 proc shift_only {inst} {
   set nets [list [[$inst findITerm Y] getNet]]
   set seen {}
@@ -640,8 +635,8 @@ dict for {mode figures} $split {
 }
 report_stage 5_3_eco $extra
 
-# A miss stops the flow unless the open list names it (key
-# sram_clock_balance), with its figure and cause.
+# A miss stops the flow. The open row sram_clock_balance names the top's
+# line-store and left-halo pins alone, so only their misses may stand.
 if {[llength $misses]} {
   set message "eco: [llength $misses] SRAM clock pins more than $sram_clock_tolerance ps from the flops' mean: [join $misses {, }]"
   set listed 0
@@ -650,6 +645,10 @@ if {[llength $misses]} {
     if {[lindex [split [string trim $line]] 0] eq "sram_clock_balance"} { set listed 1 }
   }
   close $pending
-  if {!$listed} { error $message }
+  set unlisted $misses
+  if {$listed && $design eq "nlf_top"} {
+    set unlisted [lsearch -all -inline -not -regexp $misses {^u_in_dist\.u_(line|halo)\.}]
+  }
+  if {[llength $unlisted]} { error "$message; not open: [join $unlisted {, }]" }
   puts "$message (open, listed in tb/pending)"
 }

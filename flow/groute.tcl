@@ -247,7 +247,7 @@ repair_timing -hold -hold_margin $hold_margin
 set hold_area 0.0
 set hold_cells 0
 foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]]} continue
+  if {[dict exists $before [$inst getName]] || ![hold_buffer $inst]} continue
   set master [$inst getMaster]
   set hold_area [expr {$hold_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   incr hold_cells

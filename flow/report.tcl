@@ -76,6 +76,12 @@ proc sram_enable_slack {gates} {
   return $slack
 }
 
+# HOLD BUFFERS
+# The Makefile's HOLD_BUFFER_NAME, which the hold buffer check reads too.
+proc hold_buffer {inst} {
+  regexp "^(?:$::env(HOLD_BUFFER_NAME))\$" [$inst getName]
+}
+
 # STAGE REPORTS
 # Each stage from the clock tree on writes its paths, clocks and limits, and a
 # record of the figures by scene.

@@ -1,6 +1,6 @@
 #!/bin/bash
-# Runs every check that a landing must pass. A project check whose key stands in
-# tb/pending stays open; sign-off reads that list itself.
+# Runs every check that a landing must pass. Rows of tb/pending are read by the
+# checks themselves, each for the miss that it names, and never open a step.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
@@ -17,10 +17,6 @@ step() {
     return 0
   fi
   tail -30 build/ci/$name.log
-  if grep -q "^$name[[:space:]]" tb/pending; then
-    echo "=== $name: open, listed in tb/pending" | tee -a build/ci/summary.txt
-    return 0
-  fi
   echo "=== $name: FAIL" | tee -a build/ci/summary.txt
   status=1
   return 1

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import csv
+import re
 import statistics
 import sys
 from pathlib import Path
@@ -13,6 +14,11 @@ CHIP_SKEW_LIMIT = 120.0  # ps, among all sinks of both levels
 SRAM_PINS = 49  # 48 macros, the register file with two clock pins
 SRAM_TOLERANCE = 5.0  # ps, each SRAM pin from its level's flop mean
 CORNERS = ("SS", "FF")
+
+# The open row sram_clock_balance covers the SRAM pin rule at the top's
+# line-store and left-halo pins, and nothing else.
+OPEN_ROW = "sram_clock_balance"
+OPEN_PINS = re.compile(r"u_in_dist\.u_(line|halo)\.")
 
 
 def read_arrivals(path):
@@ -60,6 +66,7 @@ def main():
     levels = sorted({row["level"] for row in arrivals["SS"]}, key=lambda name: (name != "top", name))
     group_rows = []
     misses = []
+    sram_misses = []
     summary = {}
     for corner in CORNERS:
         sinks = [row for row in arrivals[corner] if row["kind"] in ("flop", "sram")]
@@ -72,13 +79,17 @@ def main():
             spread = max(flops + srams) - min(flops + srams)
             mean = statistics.mean(flops)
             offset = max(abs(sram - mean) for sram in srams)
+            for row in arrivals[corner]:
+                if row["kind"] != "sram" or row["level"] != level or abs(row["late_ps"] - mean) <= SRAM_TOLERANCE:
+                    continue
+                waived = level == "top" and OPEN_PINS.match(row["pin"]) is not None
+                sram_misses.append((f"{corner} {level} SRAM pin {row['pin']} {row['late_ps'] - mean:+.1f} ps "
+                                    f"from the flop mean, over {SRAM_TOLERANCE:.0f}", waived))
             group_rows.append([corner, level, len(flops), f"{min(flops):.1f}", f"{mean:.1f}",
                                f"{max(flops):.1f}", len(srams), f"{min(srams):.1f}", f"{max(srams):.1f}",
                                f"{offset:.1f}", f"{spread:.1f}"])
             if level != "top" and spread > ENGINE_SKEW_LIMIT:
                 misses.append(f"{corner} {level} skew {spread:.1f} ps over {ENGINE_SKEW_LIMIT:.0f}")
-            if offset > SRAM_TOLERANCE:
-                misses.append(f"{corner} {level} SRAM pin {offset:.1f} ps from the flop mean, over {SRAM_TOLERANCE:.0f}")
         late = [row["late_ps"] for row in sinks]
         summary[corner] = (max(late), max(late) - min(late), ring)
         if max(late) > INSERTION_LIMIT:
@@ -115,12 +126,17 @@ def main():
     for corner in CORNERS:
         print(f"clock_arrival: {corner} insertion {summary[corner][0]:.1f} ps, skew {summary[corner][1]:.1f} ps, "
               f"ring_clk insertion {summary[corner][2]:.1f} ps")
+    listed = listed_open(OPEN_ROW)
     for miss in misses:
-        print(f"clock_arrival: {miss}")
-    if misses and listed_open("sram_clock_balance"):
-        print("clock_arrival: open, listed in tb/pending as sram_clock_balance")
-        return 0
-    return 1 if misses else 0
+        print(f"clock_arrival: FAIL {miss}")
+    failed = bool(misses)
+    for miss, waived in sram_misses:
+        if waived and listed:
+            print(f"clock_arrival: open, listed in tb/pending as {OPEN_ROW}: {miss}")
+        else:
+            print(f"clock_arrival: FAIL {miss}")
+            failed = True
+    return 1 if failed else 0
 
 
 def listed_open(key, path="tb/pending"):
