@@ -17,8 +17,6 @@ check-weight-path: $(WEIGHT_TOP_NETLIST) $(WEIGHT_ENGINE_NETLIST)
 	python3 scripts/weight_path.py --top $(WEIGHT_TOP_NETLIST) --engine $(WEIGHT_ENGINE_NETLIST) --lib $(CHECK_LIBS)
 
 # HOLD BUFFERS AND SLVT
-# The router names every buffer that hold repair inserts hold<N>.
-HOLD_BUFFER_NAME := hold[0-9]+
 HOLD_STAGE ?= 6_final
 ENGINE_HOLD_DEF ?= $(ENGINE)/$(HOLD_STAGE).def
 TOP_HOLD_DEF ?= $(TOP)/$(HOLD_STAGE).def
