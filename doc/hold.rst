@@ -5,9 +5,10 @@ Hold is closed at each level in three steps: the clock-tree stage repairs it on
 estimated wires, the global-route stage again on the global routes, and the
 post-route ECO (``flow/eco.tcl``, stage ``5_3_eco``) on the extracted wires of
 the routed database, in all four scenes (``func`` and ``shift`` at SS and FF)
-with a margin of 5 ps. Ends that the repair leaves get a ``BUFx2`` at the pin,
-and setup at SS is repaired again if the hold buffers cost it. The figures
-below are from the routed engine of run 9 and the routed top of run 11.
+with a margin of 5 ps. Ends that the repair leaves get a ``BUFx2`` at the pin
+(``hold_eco_<N>``), and setup at SS is repaired again if the hold buffers cost
+it. The figures below are from the routed engine of run 9 and the routed top of
+run 11.
 
 Hold slack
 ----------
