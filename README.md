@@ -51,7 +51,9 @@ and is an estimate.
 Layouts of run 17 (engine, flow at `202cf08`) and run 22 (top, flow at
 `4a95c9b`), 8 threads; sign-off runs 18 (engine) and 23 (top), and run 27,
 which rebuilt both layouts byte for byte from a clean clone of `4b9b3c0` with
-`make signoff` and gave every figure below again.
+`make signoff` and gave every figure below again. Run 28 built both again
+with the flow of commit `2cd56f9`, which counts hold buffers by one pattern,
+and got the same files.
 
 | target | limit | 1.1 | 1.2 | run |
 |---|---|---|---|---|
@@ -64,7 +66,7 @@ which rebuilt both layouts byte for byte from a clean clone of `4b9b3c0` with
 | the top's clock arrival by sign-off (`clock_arrival_clk_func_SS_ns` and `_FF_ns`) | that of 1.1 (plan) | 355.2 and 224.1 ps | 355.3 and 225.5 ps | 16, 23 |
 | skew in an engine, SRAMs included, at SS | 60 ps (plan 40) | 19.9 ps | 23.2 ps | 22 |
 | skew over both levels at SS | 120 ps (plan 90) | 55.9 ps | 49.8 ps | 22 |
-| hold buffers, engine and top | 7% of cell area (plan 5%) | 3.5% and 3.08% | 3.41% and 2.83% | 17, 22 |
+| hold buffers, engine and top | 7% of cell area (plan 5%) | 3.5% and 3.08% | 3.41% and 2.83%, the buffers of every hold repair counted (`hold<N>` and `hold_eco_<N>`) | 17, 22, 28 |
 | SLVT cells, engine and top | 32% | 12.2% and 7.46% | 14.82% and 7.89% | 17, 22 |
 | IR drop, engine and top | 0.5% and 2.5% | 0.33% and 1.54% | 0.33% and 0.90% | 18, 23 |
 | block period and latency x columns | 704,000 and 2,112,000 | 387,560 and 1,083,368 | the same | bench `workload` |
