@@ -237,5 +237,7 @@ checks at both levels, the whole design at four MAC columns, the flow at full
 size through detailed routing, sign-off's early checks on each placed level, a
 gate on each routed level (slack, router violations, unrouted nets, floating
 supply pins, illegal macros), equivalence of each level's last netlist with
-its RTL, the floorplan check and the project's own checks. A project check
-named in `tb/pending` stays open there instead of failing.
+its RTL, the floorplan check and the project's own checks. A row of
+`tb/pending` opens only the miss that it names, and only in the check that
+reads it (the routed-level gate, the clock arrival check and the post-route
+stage); it never opens a whole step.
