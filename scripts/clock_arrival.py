@@ -75,16 +75,16 @@ def main():
             misses.append(f"{corner} ring_clk insertion {ring:.1f} ps over {INSERTION_LIMIT:.0f}")
         for level in levels:
             flops = [row["late_ps"] for row in sinks if row["level"] == level and row["kind"] == "flop"]
-            srams = [row["late_ps"] for row in sinks if row["level"] == level and row["kind"] == "sram"]
+            sram_rows = [row for row in sinks if row["level"] == level and row["kind"] == "sram"]
+            srams = [row["late_ps"] for row in sram_rows]
             spread = max(flops + srams) - min(flops + srams)
             mean = statistics.mean(flops)
             offset = max(abs(sram - mean) for sram in srams)
-            for row in arrivals[corner]:
-                if row["kind"] != "sram" or row["level"] != level or abs(row["late_ps"] - mean) <= SRAM_TOLERANCE:
-                    continue
-                waived = level == "top" and OPEN_PINS.match(row["pin"]) is not None
-                sram_misses.append((f"{corner} {level} SRAM pin {row['pin']} {row['late_ps'] - mean:+.1f} ps "
-                                    f"from the flop mean, over {SRAM_TOLERANCE:.0f}", waived))
+            for row in sram_rows:
+                if abs(row["late_ps"] - mean) > SRAM_TOLERANCE:
+                    waived = level == "top" and OPEN_PINS.match(row["pin"]) is not None
+                    sram_misses.append((f"{corner} {level} SRAM pin {row['pin']} {row['late_ps'] - mean:+.1f} ps "
+                                        f"from the flop mean, over {SRAM_TOLERANCE:.0f}", waived))
             group_rows.append([corner, level, len(flops), f"{min(flops):.1f}", f"{mean:.1f}",
                                f"{max(flops):.1f}", len(srams), f"{min(srams):.1f}", f"{max(srams):.1f}",
                                f"{offset:.1f}", f"{spread:.1f}"])
