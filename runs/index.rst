@@ -35,6 +35,8 @@ run    level and stage           setup WNS   TNS        hold    GR       DRC    
 24     top 1.2, release bars     +68.1       0          +8.3    --       0         54857  8766
 28     engine 1.2, rebuild       +10.5       0          +9.6    none     0         37648  5873
 28     top 1.2, rebuild          +62.4       0          +8.4    none     0         54857  9091
+29     engine 1.2, sign-off      +14.3       0          +9.5    --       0         37648  5803
+29     top 1.2, sign-off         +68.1       0          +8.3    --       0         54857  8766
 =====  ========================  ==========  =========  ======  =======  ========  =====  ================
 
 Hold is the worst of SS and FF. Sign-off rows take their figures from the
@@ -81,4 +83,5 @@ run  record                                      decided
 26   ``r25_engine_release.rst``                  the same with the residual read check
 27   ``r27_clean_signoff.rst``                   1.2 rebuilt and signed off from a clean clone
 28   ``r28_own_checks.rst``                      open row and hold buffer pattern narrowed
+29   ``r28_own_checks.rst``                      both levels signed off again on run 28
 ===  ==========================================  ==================================

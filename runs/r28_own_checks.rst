@@ -36,7 +36,7 @@ DEF, netlists, SPEF and databases, the engine's views and LEF, the top's bump
 sites and every stage record were equal byte for byte. The GDS of both levels
 differed only in the date fields of the library and structure headers. The
 layouts are therefore those of runs 17 and 22, and sign-off runs 18 and 23
-stand for them. No sign-off was run.
+stand for them. Run 29 signed both off again on the rebuilt files (below).
 
 Current layouts
 ---------------
@@ -86,11 +86,39 @@ added                                                        exit 1             
 a step that fails, with a row of its name in ``tb/pending``  FAIL, status 1                        "open", status 0
 ===========================================================  ====================================  ====================
 
-Not run
--------
+CI
+--
 
-- No sign-off, since the layouts did not change.
-- ``scripts/flow_gate.py`` was read for the same fault. A row ``LEVEL:slack``
-  or ``LEVEL:routing`` opens the whole check of that level, as its key says.
-  A row with an item opens that check only when its item pattern matches any
-  name (``*``), and nothing otherwise, so it was left as it is.
+``.ci/run`` on a fresh clone of ``ef099f3``, with an empty home, passed all 21
+steps in 51 minutes. Its ``own_checks`` step read the same hold buffer counts
+with the new pattern, and its flow rebuilt both levels' final DEF and netlists
+equal to this run's.
+
+Run 29: sign-off on the rebuilt levels
+--------------------------------------
+
+``signoff run signoff/nlf_engine.toml -j 8`` and then ``signoff run
+signoff/nlf_top.toml -j 8`` at commit ``44474f9``, each with an ``--out`` of
+its own, on the files of run 28, in the working checkout (so ``lock`` ran)::
+
+    PASS  mutants      2 of 2 items passed, 2733 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS nlf_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS nlf_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+``record`` found every figure equal to runs 18 and 23: power 36.726 and 188.29
+mW, setup +14.3 and +68.1 ps, hold +9.5 and +8.3 ps. Mutants: engine 100% of
+all and 75.0% of control (90.0% and 75.0% by the design bench alone), top
+96.7% and 90.0% (90.0% and 85.0%). The engine's design bench took 41 s, over
+the 40 s that sign-off notes, with nothing else running.
+
+Read, not changed
+-----------------
+
+``scripts/flow_gate.py`` was read for the same fault. A row ``LEVEL:slack`` or
+``LEVEL:routing`` opens the whole check of that level, as its key says. A row
+with an item opens that check only when its item pattern matches any name
+(``*``), and nothing otherwise, so it was left as it is.

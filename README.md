@@ -24,6 +24,7 @@ Release 1.1 added a per-block filter-off (west bit 95 `off`, enabled by
 | 1.2 | `nlf_engine` | SIGNOFF PASS, 28 checks; with `--release`, 29 checks | runs 18, 25 and 26 | run 17, flow at `202cf08` |
 | 1.2 | `nlf_top` | SIGNOFF PASS, 29 checks; with `--release`, 30 checks | runs 23 and 24 | run 22, flow at `4a95c9b` |
 | 1.2 | both, `make signoff` on a clean clone of `4b9b3c0` | SIGNOFF PASS at both, 28 and 29 checks; every recorded figure equal | run 27 | rebuilt byte for byte |
+| 1.2 | both, at `44474f9` | SIGNOFF PASS at both, 29 and 30 checks with the lock; every recorded figure equal | run 29 | run 28, byte for byte as runs 17 and 22 |
 | 1.1 | `nlf_top_eco` | SIGNOFF PASS, 30 checks | run 16 on run 14's layout | ECO of run 11's top |
 | 1.0 and 1.1 | `nlf_engine` | SIGNOFF PASS, 28 checks | run 12 on run 9's layout | flow at `e5550d1` |
 | 1.0 | `nlf_top` | SIGNOFF PASS, 29 checks | run 13 on run 11's layout | flow at `e5550d1` |
